@@ -1,0 +1,702 @@
+Interface and behaviour
+=======================
+
+This chapter defines what is seen at the ports and in the ring registers of
+``milarite_stlf``, cycle by cycle, so that a reference model and a testbench can
+be written from it alone. Widths are given for the chosen forwarding window
+``FWD_ENTRIES`` (W) and store-queue size ``SQ_ENTRIES`` (S), which are set in
+``stlf_pkg``. The store-queue index width is ``SQ_BITS`` = log2(S) + 1.
+
+Cycles are ``core_clk`` cycles unless ring cycles are named. "Cycle t" is the
+cycle in which an input is presented. A value "appears in cycle t+n" when the
+register that drives the port is loaded at the rising edge that ends cycle
+t+n-1.
+
+Ports
+-----
+
+Every input is sampled at the rising edge of its clock. Every output is driven
+by a register, except ``scan_out`` in shift mode.
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Datapath, table and counter clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - Synchronous reset of the core side, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring_clk
+     - Synchronous reset of the ring side, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, also the test enable of every clock gate; 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     - both
+     - Chain inputs; chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - both
+     - Chain outputs, 0 in the RTL before stitching
+
+.. list-table:: Load pipes (p = 0, 1), north edge
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ldp_valid``
+     - in
+     - 1
+     - A load is issued on pipe p
+   * - ``ldp_pc``
+     - in
+     - 48
+     - Load PC
+   * - ``ldp_lqid``
+     - in
+     - 7
+     - Load-queue ID, returned with the forwarded data and the verdict
+   * - ``ldp_sqtail``
+     - in
+     - SQ_BITS
+     - Store-queue tail at the load: index of the next store to be allocated
+   * - ``fwdp_valid``
+     - out
+     - 1
+     - Forwarded data for the load issued on pipe p four cycles earlier
+   * - ``fwdp_lqid``
+     - out
+     - 7
+     - That load's ID
+   * - ``fwdp_data``
+     - out
+     - 64
+     - Forwarded bytes in memory lanes of the load's doubleword; 0 in lanes
+       that are not forwarded
+   * - ``fwdp_bytes``
+     - out
+     - 8
+     - Byte-valid mask of ``fwdp_data``
+
+.. list-table:: Store data, flush and head, west edge
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``stp_valid``
+     - in
+     - 1
+     - Store data for one store on store pipe p
+   * - ``stp_sqidx``
+     - in
+     - SQ_BITS
+     - The store's index ``{wrap, idx}``
+   * - ``stp_data``
+     - in
+     - 64
+     - Store data, right-aligned (register format)
+   * - ``stp_mask``
+     - in
+     - 8
+     - Bytes written, in memory lanes of the store's aligned doubleword; never
+       0 when valid, and contiguous
+   * - ``st_flush_valid``
+     - in
+     - 1
+     - Flush of every store at or after ``st_flush_sqidx``
+   * - ``st_flush_sqidx``
+     - in
+     - SQ_BITS
+     - Oldest flushed store
+   * - ``st_head``
+     - in
+     - SQ_BITS
+     - Index of the oldest store still in the queue, every cycle
+
+.. list-table:: Match vector and verdict (p = 0, 1), east edge
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mvp_valid``
+     - in
+     - 1
+     - Match vector of the load issued on pipe p three cycles earlier
+   * - ``mvp_lqid``
+     - in
+     - 7
+     - That load's ID
+   * - ``mvp_match``
+     - in
+     - 8W
+     - Bit ``b*W + j`` is set when the store in slot j writes byte b of the
+       load's doubleword
+   * - ``mvp_far``
+     - in
+     - 8
+     - Bit b is set when byte b is written by an older store beyond the window
+       and by none inside it
+   * - ``rvp_valid``
+     - out
+     - 1
+     - Verdict for the match vector presented three cycles earlier
+   * - ``rvp_lqid``
+     - out
+     - 7
+     - The match vector's ``mvp_lqid``
+   * - ``rvp_replay``
+     - out
+     - 1
+     - The load must be replayed on the slow path
+
+.. list-table:: Ring, south edge, on ``ring_clk``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ring_node_id``
+     - in
+     - 7
+     - Node number of this instance, a static strap
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - A flit arrives
+   * - ``ring_in_flit``
+     - in
+     - 48
+     - Arriving flit
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - A flit leaves
+   * - ``ring_out_flit``
+     - out
+     - 48
+     - Leaving flit
+
+No port has back-pressure. Two loads, two stores, one flush, two match vectors
+and one flit (per ring cycle) can be presented in every cycle.
+
+Store-queue indices
+-------------------
+
+A store-queue index is ``{wrap, idx}`` with idx in 0 to S-1. Its position is
+``pos = wrap*S + idx``, taken modulo 2S. For two indices a and b,
+``d(a, b) = (pos(a) - pos(b)) mod 2S``.
+
+- a is *younger* than b when 1 <= d(a, b) <= S-1, and *older* when b is younger
+  than a.
+- a is *at or after* b when d(a, b) <= S-1.
+- ``a - n`` for 1 <= n <= W is the index whose position is
+  ``(pos(a) - n) mod 2S``.
+- The buffer slot of index a is ``idx mod W``. W divides S, which is checked at
+  elaboration.
+
+The environment keeps every live store within S positions of the tail, so these
+comparisons are exact for every store that the block holds.
+
+Forwarding buffer
+-----------------
+
+The buffer has W slots. Each slot holds a valid bit and one store: its index,
+data (right-aligned), byte mask and offset. The offset is the position of the
+lowest set bit of the mask. After a core reset every slot is invalid.
+
+Store data presented in cycle s is captured at the edge that ends cycle s and
+applied at the edge that ends cycle s+1, together with the flush and the head
+presented in cycle s. At that edge, in this order:
+
+1. **Flush.** If a flush F was presented in cycle s, every valid slot whose
+   index is at or after F becomes invalid.
+2. **Head scrub.** Every valid slot whose index is older than the head H
+   presented in cycle s becomes invalid.
+3. **Writes.** A store X presented in cycle s on either pipe is written into its
+   slot j unless one of these holds, in which case it is dropped:
+
+   - a flush F was presented in cycle s and X is at or after F;
+   - X is older than H;
+   - slot j is still valid after steps 1 and 2 and X is older than the store
+     that it holds;
+   - the other pipe presents a store for slot j in the same cycle that is
+     younger than X, or has the same index and is pipe 1.
+
+A written slot becomes valid with X's index, data, mask and offset. Loads read
+the buffer as it stands at the start of their read cycle (L3, cycle t+3), so
+store data presented in cycle s is forwarded to loads issued in cycle s-1 or
+later. There is no bypass from the store ports to the read ports.
+
+The order of two stores to one slot is free at the ports: the younger one is
+kept whichever arrives first. Store data for a flushed store must not be
+presented after the flush cycle; the testbench checks this rule on its stimulus.
+
+Predictor table
+---------------
+
+Each load pipe has its own copy of the table, 4 ways by 256 sets, one
+``fakeram_256x64`` for each way. Training writes go to both copies with the same
+set, way and data, so the copies are always equal.
+
+The set index and tag of a load come from its PC:
+
+.. code-block:: text
+
+   index[7:0] = pc[7:0] ^ pc[15:8]
+   tag[9:0]   = pc[17:8] ^ pc[27:18] ^ pc[37:28] ^ pc[47:38]
+
+.. list-table:: Table entry, 64 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63
+     - valid
+     -
+   * - 62:53
+     - tag
+     -
+   * - 52:51
+     - conf
+     - Confidence, 0 to 3
+   * - 50:34
+     - source 0
+     - Youngest writer
+   * - 33:17
+     - source 1
+     -
+   * - 16:0
+     - source 2
+     - Oldest writer
+
+.. list-table:: Source, 17 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 16:11
+     - distance
+     - 1 to W: the store is ``sqtail - distance``
+   * - 10:8
+     - rotation
+     - The store's offset
+   * - 7:0
+     - mask
+     - Bytes of the load's doubleword taken from this store; 0 for an unused
+       source
+
+Unused sources are all zero, and used sources are in increasing distance, so
+that a pattern (the three sources) has one encoding. An entry whose valid bit is
+0 is all zero.
+
+Load pipeline
+-------------
+
+A load presented on pipe p in cycle t passes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - L0
+     - t
+     - Port registers capture the load
+   * - L1
+     - t+1
+     - Set index and tag; the four way SRAMs of pipe p read the set at the end
+       of the cycle
+   * - L2
+     - t+2
+     - Tag compare, way select, predicted slots
+   * - L3
+     - t+3
+     - Buffer read, rotate, checks, merge
+   * - L4
+     - t+4
+     - ``fwdp_*`` shows the result
+
+**Lookup.** The lookup of a load is *blocked* when the SRAMs are written in its
+L1 cycle, by a training write or by the initialization sweep. A blocked lookup
+gives no prediction and the load does not train. Otherwise the load *hits* in
+the lowest way w whose entry is valid and has the load's tag. The prediction is
+*used* when the load hits, prediction is enabled (``CONTROL.predict``) and the
+entry's confidence is at least ``THRESHOLD.forward``.
+
+**Forwarding.** For a used prediction, each source s with a non-zero mask names
+the store ``X = sqtail - distance`` in slot ``j = slot(X)``. The source is
+*confirmed* when, at the start of cycle t+3, slot j is valid, holds index X and
+holds offset equal to the source's rotation. A confirmed source delivers the
+bytes ``mask & slot mask``, taken from the slot's data rotated left by
+``8 * rotation`` bits. Where two confirmed sources deliver the same byte, the
+lower-numbered source wins.
+
+In cycle t+4, ``fwdp_valid`` = 1, ``fwdp_lqid`` is the load's ID,
+``fwdp_bytes`` holds the delivered bytes and ``fwdp_data`` their data, with 0 in
+every other lane. ``fwdp_bytes`` = 0 when the lookup was blocked, missed, was
+not used or no source was confirmed. Every accepted load gets exactly one
+``fwdp_valid`` cycle unless a core reset falls in cycles t+1 to t+3.
+
+For each byte the block records what it delivered: nothing, or the slot of the
+source that delivered it.
+
+Verification
+------------
+
+The LSQ presents the match vector of a load issued on pipe p in cycle t on
+``mvp_*`` in cycle t+3, or holds ``mvp_valid`` low if the load was cancelled. A
+match vector covers all eight bytes of the load's doubleword, whatever the
+load's size. The LSQ sets ``mvp_match[b*W + j]`` only for a store that is older
+than the load and within W of its tail, so the store in slot j is
+``sqtail - n`` for exactly one n in 1 to W.
+
+A match vector presented in cycle m on pipe p is *paired* with the load
+accepted on pipe p in cycle m-3, if there is one that no core reset has
+cancelled. The verdict appears on ``rvp_*`` in cycle m+3 with ``rvp_valid`` = 1
+and ``rvp_lqid`` = ``mvp_lqid``.
+
+- **Protocol error.** If there is no paired load, or its ID differs from
+  ``mvp_lqid``, the verdict is replay, ``PROTOCOL_ERRORS`` counts it and nothing
+  is trained.
+- **Youngest writer.** For each byte b, the youngest writer is the slot j with
+  ``mvp_match[b*W + j]`` set that has the smallest n, if any. With the tail's
+  slot T = slot(sqtail), that is the highest set j below T, else the highest set
+  j at or above T.
+- **Replay.** The verdict is replay when for some byte the youngest writer and
+  the delivered slot differ (one exists and the other does not, or both exist
+  and differ), or ``mvp_far[b]`` is set. Otherwise the load keeps the forwarded
+  data.
+
+Every accepted match vector gets exactly one verdict unless a core reset falls
+in cycles m+1 to m+2.
+
+Training
+--------
+
+A paired verdict with replay trains the table when training is enabled
+(``CONTROL.train``) in cycle m+2 and the load's lookup was not blocked.
+
+**Actual pattern.** The writers are the distinct youngest-writer slots over the
+eight bytes. Each writer j gives a source with distance
+``n = ((T - 1 - j) mod W) + 1``, rotation equal to the lowest byte b with
+``mvp_match[b*W + j]`` set (the store's offset, since a store writes only its own
+doubleword), and mask equal to the bytes whose youngest writer is j. Sources are
+sorted by distance. The pattern is *unpredictable* when any ``mvp_far`` bit is
+set or there are more than three writers.
+
+**Request.** From the load's lookup (hit, hit way h, its entry E with pattern P
+and confidence c, and the valid bit and confidence of all four ways), one
+request is made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup
+     - Actual pattern A
+     - Request
+   * - hit
+     - unpredictable
+     - Clear way h (write an all-zero entry)
+   * - hit
+     - A equals P
+     - Rewrite way h with confidence min(c + 1, 3)
+   * - hit
+     - other
+     - Write way h with A, confidence 0
+   * - miss
+     - unpredictable
+     - None
+   * - miss
+     - other
+     - Allocate a way with A, confidence 0
+
+The request enters the training queue at the end of cycle m+3. The queue holds
+four requests. When both pipes make a request in one cycle, pipe 0's is
+enqueued first. A request that finds no free entry, after any request that
+leaves the queue in the same cycle, is dropped and counted in
+``TRAIN_DROPPED``.
+
+**Write.** A training write may take place in cycle k when the queue held a
+request at the start of cycle k, the initialization sweep is over and no
+training write took place in cycles k-7 to k-1. The oldest request is then
+resolved against the ways that training has written since its lookup (in
+cycles after the load's L1 cycle):
+
+1. If a way of the request's set was written since the lookup with the request's
+   tag, the request writes that way: an all-zero entry if A is unpredictable,
+   else A with confidence 0.
+2. Otherwise, a hit request is dropped if way h of its set was written since the
+   lookup, and otherwise written as the table above says.
+3. Otherwise (an allocation), the eligible ways are those of the set not
+   written since the lookup. The victim is the lowest eligible way that was
+   invalid at the lookup; else the eligible way with the lowest confidence at
+   the lookup below ``THRESHOLD.protect`` (lowest way on a tie). With no victim
+   the request is dropped.
+
+A dropped request leaves the queue without a write and counts in
+``ALLOC_DROPPED``; the next request can then be resolved in cycle k+1. A write
+writes the entry into way w of the set in both copies at the end of cycle k,
+and counts in ``TRAIN_WRITES``. Loads whose L1 cycle is k are blocked. From the
+lookup to the write of a request is at most 40 cycles, in which at most five
+training writes take place; the block keeps a record of the last six writes.
+
+**Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
+is the first with ``core_rst_n`` high) every way of set i is written with an
+all-zero entry in cycle i. Loads whose L1 cycle falls in the sweep are blocked.
+
+Ring node
+---------
+
+The ring node takes flits on ``ring_in_*`` and sends flits on ``ring_out_*``,
+one per ring cycle, with one cycle of latency. Flits for other nodes pass
+through unchanged. A read or write request addressed to this node opens an
+access to a register on the core side, and the response is sent later in a free
+output slot.
+
+.. list-table:: Flit, 48 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 47:46
+     - kind
+     - 0 read request, 1 write request, 2 response, 3 error response
+   * - 45
+     - retry
+     - Set on a request that the node could not take
+   * - 44:38
+     - dest
+     - Destination node
+   * - 37:31
+     - src
+     - Source node
+   * - 30:24
+     - addr
+     - Register address
+   * - 23:0
+     - data
+     - Write data or read data
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - CONTROL
+     - rw
+     - 0x3
+     - Bit 0 ``predict``: forwarding enabled. Bit 1 ``train``: training
+       enabled. Other bits read 0
+   * - 1
+     - THRESHOLD
+     - rw
+     - 0xd
+     - Bits 1:0 ``forward``: least confidence that forwards. Bits 3:2
+       ``protect``: confidence from which a way is kept from allocation. Other
+       bits read 0
+   * - 4
+     - LOADS
+     - counter
+     - 0
+     - Loads accepted
+   * - 5
+     - FORWARDED
+     - counter
+     - 0
+     - Loads with ``fwdp_bytes`` not 0
+   * - 6
+     - BLOCKED
+     - counter
+     - 0
+     - Loads whose lookup was blocked
+   * - 7
+     - REPLAYS
+     - counter
+     - 0
+     - Verdicts with replay
+   * - 8
+     - PROTOCOL_ERRORS
+     - counter
+     - 0
+     - Match vectors with no paired load or another ID
+   * - 9
+     - TRAIN_WRITES
+     - counter
+     - 0
+     - Training writes
+   * - 10
+     - TRAIN_DROPPED
+     - counter
+     - 0
+     - Requests dropped at a full queue
+   * - 11
+     - ALLOC_DROPPED
+     - counter
+     - 0
+     - Requests dropped at the write
+
+Other addresses read 0 and ignore writes. Counters are 24 bits, wrap, and are
+set to 0 by a write of any value. A counter counts an event at the edge where
+it is registered: ``LOADS`` at the end of cycle t, ``BLOCKED`` at the end of
+t+1, ``FORWARDED`` at the end of t+3, ``REPLAYS`` and ``PROTOCOL_ERRORS`` at
+the end of m+2, ``TRAIN_DROPPED`` at the end of m+3, and ``TRAIN_WRITES`` and
+``ALLOC_DROPPED`` at the end of the write cycle k. A write that clears a
+counter wins over an event in the same cycle. A ring write takes effect at the
+end of its access cycle. The forwarding decision of a load uses CONTROL and
+THRESHOLD as they stand at the start of its L2 cycle, the training decision of
+a verdict those at the start of cycle m+2, and the victim choice those at the
+start of the write cycle.
+
+**Ring side.** At each rising edge of ``ring_clk``, with ``id`` =
+``ring_node_id``, the arriving flit is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arriving flit
+     - Condition
+     - Leaving flit
+   * - for another node
+     -
+     - The same flit
+   * - request for this node
+     - core not ready
+     - Error response: kind 3, dest = src, src = id, same addr, data 0
+   * - request for this node
+     - access open
+     - The same flit with retry set
+   * - request for this node
+     - otherwise
+     - None; the access opens
+   * - response for this node
+     -
+     - None; the flit is removed
+   * - none
+     -
+     - None
+
+Where the table gives "None" and a response is waiting, the response leaves in
+that slot instead. An access is *open* while ``req`` is high, a response is
+waiting or the synchronized ``ack`` is high. The response is kind 2, retry 0,
+dest = the request's src, src = id, the request's addr, and data equal to the
+register's value for a read and 0 for a write. A response waits from the edge
+that loads it, so it can leave at the next edge at the earliest.
+
+When ``ring_out_valid`` is 0, ``ring_out_flit`` is 0. Likewise ``fwdp_lqid``,
+``fwdp_data`` and ``fwdp_bytes`` are 0 when ``fwdp_valid`` is 0, and
+``rvp_lqid`` and ``rvp_replay`` are 0 when ``rvp_valid`` is 0.
+
+**Handshake.** A request is taken only when no access is open and the
+synchronized ready flag is high. The ring side raises ``req`` when an access opens and holds the
+request's kind, address and data until ``ack`` is seen. The core side
+synchronizes ``req`` through two ``core_clk`` registers. In a cycle where the
+synchronized ``req`` is high, ``ack`` is low, the core is ready and the core
+side has seen ``req`` low since its last reset, it performs the access: a
+write updates the register at the end of the cycle, and a read loads the
+response register with the register's value at the start of the cycle. ``ack``
+rises at the same edge. The ring side synchronizes ``ack`` through two
+``ring_clk`` registers; at an edge where ``req`` is high and the synchronized
+``ack`` is high it loads the response from the response register and drops
+``req``. The core side drops ``ack`` at the first edge where ``ack`` is high and
+the synchronized ``req`` is low. The testbench keeps the rising edges of the two
+clocks apart, so every synchronizer samples a settled value.
+
+**Core ready.** The core side's ready flag is low during a core reset and the
+initialization sweep and rises at the end of cycle 255. The ring side
+synchronizes it through two ``ring_clk`` registers. At an edge where the
+synchronized flag has fallen (it was high at the previous edge and is low now)
+and ``req`` is high, the ring side drops ``req`` and discards the access without
+reading the response; this takes precedence over loading a response at the same
+edge. The response register is never reset.
+
+Resets
+------
+
+**Core reset.** While ``core_rst_n`` is low no core-side input is accepted and
+``fwdp_valid`` and ``rvp_valid`` are 0. The reset cancels every load and match
+vector in flight, invalidates every buffer slot, empties the training queue and
+its record of writes, clears the counters, sets CONTROL and THRESHOLD to their
+reset values, drops ``ack`` and the ready flag, and starts the initialization
+sweep in the first cycle after it. A match vector presented after the reset for
+a load issued before it is a protocol error. Loads are accepted from the first
+cycle after the reset.
+
+**Ring reset.** While ``ring_rst_n`` is low no flit is accepted and
+``ring_out_valid`` is 0. The reset closes any open access and drops ``req``;
+the synchronizers keep running. The core side is not reset: it finishes or
+abandons its half of the handshake (it drops ``ack`` once it sees ``req`` low)
+and keeps its registers and counters. A request arriving in the first ring
+cycle after the reset is taken if the synchronized ``ack`` is low and the core
+is ready.
+
+Order of requests on one resource
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two stores to one slot, same cycle or not
+     - The younger store is kept; on equal indices in one cycle, pipe 1's
+   * - Flush with store data in one cycle
+     - The store is dropped if it is at or after the flushed index
+   * - Flush in the cycle after store data
+     - The store is written and then invalidated one cycle later
+   * - Load read (L3) and store write to one slot in one cycle
+     - The load sees the buffer before the write
+   * - Training write and lookup in one cycle
+     - The lookup of both pipes is blocked
+   * - Training write in cycle k and lookup of that set in cycle k+1
+     - The lookup sees the written entry
+   * - Both pipes on one PC, both mispredicted
+     - Pipe 0's request allocates; pipe 1's updates the same way (rule 1)
+   * - Two requests in one cycle
+     - Pipe 0's is enqueued first
+   * - Ring write and counter event in one cycle
+     - The write wins
+   * - Ring access during a core reset
+     - Error response from the ring side
+   * - Core reset during an open access
+     - The access is discarded; the ring side drops it without a response
+   * - Ring reset during an open access
+     - The access is closed; the core side drops ``ack``
