@@ -651,8 +651,9 @@ edge. The response register is never reset.
 Resets
 ------
 
-**Core reset.** While ``core_rst_n`` is low no core-side input is accepted and
-``fwdp_valid`` and ``rvp_valid`` are 0. The reset cancels every load and match
+**Core reset.** While ``core_rst_n`` is low no core-side input is accepted.
+``fwdp_valid`` and ``rvp_valid`` are 0 in every cycle that follows an edge at
+which ``core_rst_n`` was sampled low, since they come from registers. The reset cancels every load and match
 vector in flight, invalidates every buffer slot, empties the training queue and
 its record of writes, clears the counters, sets CONTROL and THRESHOLD to their
 reset values, drops ``ack`` and the ready flag, and starts the initialization
@@ -660,8 +661,9 @@ sweep in the first cycle after it. A match vector presented after the reset for
 a load issued before it is a protocol error. Loads are accepted from the first
 cycle after the reset.
 
-**Ring reset.** While ``ring_rst_n`` is low no flit is accepted and
-``ring_out_valid`` is 0. The reset closes any open access and drops ``req``;
+**Ring reset.** While ``ring_rst_n`` is low no flit is accepted, and
+``ring_out_valid`` is 0 in every ring cycle that follows an edge at which
+``ring_rst_n`` was sampled low. The reset closes any open access and drops ``req``;
 the synchronizers keep running. The core side is not reset: it finishes or
 abandons its half of the handshake (it drops ``ack`` once it sees ``req`` low)
 and keeps its registers and counters. A request arriving in the first ring

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The first version of the design was read against the block's requirements, and
+every finding below was shown with a concrete failing case. All ten are fixed
+in the current design. The last column names the test or run that covers each
+fix. The message and pipeline models are described in *Protocol models*, and
+the testbench runs in *Verification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A flush of index 20 and wrong-path store data for index 22 arrive in
+       one cycle, or in consecutive cycles. The flush finds nothing to clear,
+       the write lands, index 22 is reallocated, and a load with tail 23 and
+       distance 1 forwards the wrong-path data. The match vector names slot
+       22, so the verdict is no replay.
+     - The flush is captured with the store data of its cycle and drops every
+       write of that stage at or after its index. The LSQ sends no data for a
+       flushed store after the flush cycle.
+     - Message model. Directed tests with flush and store data in one cycle
+       and in consecutive cycles. Testbench check of the LSQ rule on its
+       stimulus.
+   * - R2
+     - high
+     - The kit's model of ``fakeram_256x64`` ORs a write into the old word. A
+       distance of 2 retrained to 1 reads back 3, a replaced tag is ORed with
+       the old one, and the initialization sweep cannot clear an unknown
+       word, so RTL and netlist runs differ from the reference model.
+     - The project's own model of the macro overwrites. It is named as the
+       macro's model in the sign-off configuration and used in every
+       simulation. ``ce_in`` is asserted only for a lookup or a write.
+     - Test that overwrites an entry with one that clears bits. Four-state
+       Icarus run after reset.
+   * - R3
+     - high
+     - A ring read is half-way through the handshake when a core reset is
+       asserted. After the reset the core side serves the still-high request
+       again and loads the response register while the ring side captures
+       it, so the flit mixes old and new bits. A flit that arrives during the
+       core reset is never answered.
+     - A synchronized core-ready flag. While it is low the ring side answers
+       with an error response, and when it falls an open request is dropped.
+       After a core reset the core side waits to see the request low. The
+       response register is not reset. A request that meets an open access is
+       passed on with its retry bit set.
+     - Testbench runs of a core reset alone during a ring read, a ring reset
+       alone during a core-side access, and a ring access in the first cycle
+       after each reset. Crossing check in sign-off.
+   * - R4
+     - high
+     - The data of store 13 arrives four cycles after that of store 45, which
+       uses the same slot and is 32 younger, and overwrites it, so every load
+       that needs store 45 replays. With an age guard alone, a slot whose
+       slot-mates were all flushed without data keeps a retired store, which
+       later matches a new store with the same index.
+     - An age guard on every write, so the younger store is kept. The
+       ``st_head`` input scrubs every slot older than the queue head in every
+       cycle.
+     - Directed tests of out-of-order store data and of a flush of slot-mates
+       followed by reuse of the index. Message model.
+   * - R5
+     - medium
+     - A hot load in a loop misses on pipe 0 six cycles running. All six
+       requests are queued before the first write lands, and a second
+       allocation puts the same tag into another way, so the set hits in two
+       ways.
+     - A record of the last six writes (set, tag, way). An allocation that
+       matches a newer write becomes an update of that way, and the victim
+       skips ways written since the lookup. On a double hit the lowest way
+       wins.
+     - Pipeline model. Directed test of a looping load that misses.
+   * - R6
+     - medium
+     - A core reset of one cycle just after a load is accepted. No forwarded
+       data appears, and the match vector at t+3 finds no tracked load, so no
+       verdict is ever given and the load can hang.
+     - Every accepted match vector gets exactly one verdict, which is replay
+       and a protocol error when no load is tracked. A core reset cancels
+       every load in flight. The reset values of CONTROL and THRESHOLD are
+       specified.
+     - Testbench run of a core reset in mid-traffic with match vectors
+       before and after it.
+   * - R7
+     - medium
+     - With the store queue tied to 2W, a window of 24 or 48 resizes the
+       LSQ's queue and five of its ports. With the queue kept at 64 and
+       W = 48, indices 0 and 48 share slot 0 inside the window, and the older
+       store's data is forwarded without replay.
+     - ``SQ_ENTRIES`` is the LSQ's own parameter (64) and W must divide it,
+       checked at elaboration. A W other than 32 pairs with the smallest
+       multiple of W of at least 64 and is recorded as an interface change.
+     - Elaboration check. Testbench run at the chosen W.
+   * - R8
+     - high
+     - The macro row with 15 um channels is 193.8 um long. At the estimated
+       cell area of about 5,000 um² the 54% core is 198.5 um wide, which
+       leaves 4.7 um for the south pins. Channel rows shorter than 14 um get
+       no taps.
+     - Channels of 10 um that are routing only, a row of 173.8 um, a centre
+       gap of at least 16 um and ends of at least 5 um, so the core is at
+       least 200 um wide. The cell-area estimate was corrected.
+     - Floorplan check in CI, which holds the width from RTL freeze. Tap
+       check of the sign-off placement.
+   * - R9
+     - high
+     - L3 with tail minus distance, the slot decode, the select fanout, the
+       32:1 read, the checks and the merge summed to about 967 ps at SS
+       against the 700 ps budgeted for it. The store write taken straight
+       from the 470 ps input needed about 1,070 ps against 706 ps.
+     - Tail minus distance and the slot decode move into L2, for each way and
+       in parallel with the tag compare. The checks of L3 run beside the
+       data. Store data is captured at the west edge and written one cycle
+       later.
+     - Stage estimates in *Specification*, section Timing budgets. Placed
+       timing at SS of the trial netlist.
+   * - R10
+     - medium
+     - The LSQ group has 16W + 50 pins, 818 at W = 48. That is more than one
+       layer can hold on the 66 um of east edge that the macro row left free.
+     - The macro row is kept off the east edge, and east and west pins use
+       both M4 and M6.
+     - Pin-side check of the floorplan check. Placement run at the chosen W.

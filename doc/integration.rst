@@ -1,0 +1,274 @@
+Integration notes
+=================
+
+``milarite_stlf`` is placed once in every core, between the two load pipes to
+the north, the LSQ to the east, the two store-data pipes to the west and the
+ring stop to the south. It is a hardened block with one clock for the core
+side and one for the ring side. Its ports and cycle contract are defined in
+*Interface and behaviour*, and its sizes in *Specification*. These notes give
+what the core top level must provide and what it receives.
+
+Ports and budgets
+-----------------
+
+Every budget counts from the mean clock arrival at the block's registers. The
+external delay is the part of the cycle that the neighbour may use. Each port
+is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load, and every
+minimum external delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 34
+
+   * - Prefix
+     - Group
+     - External delay
+     - Neighbour
+   * - ``ld*``
+     - Load issue, in
+     - 530 ps
+     - Load pipes
+   * - ``fwd*``
+     - Forwarded data, out
+     - 590 ps
+     - Load pipes
+   * - ``st*``
+     - Store data, flush, head, in
+     - 470 ps
+     - Store-data pipes and LSQ
+   * - ``mv*``
+     - Match vector, in
+     - 765 ps
+     - LSQ
+   * - ``rv*``
+     - Replay verdict, out
+     - 765 ps
+     - Scheduler
+   * - ``ring_*``
+     - Ring, ``ring_node_id`` and ``ring_rst_n``, on ``ring_clk``
+     - 4 ns
+     - Ring stop
+   * - other
+     - ``core_rst_n`` and the scan ports in ``func``
+     - 530 ps
+     - Core top
+
+The LSQ ports leave 411 ps inside the block at each end, so only a register
+stands behind each of them. The neighbour must not borrow from these figures.
+In ``shift`` mode every port has 4 ns of the 10 ns period.
+
+No port has back-pressure. The block accepts two loads, two stores, one flush
+and two match vectors in every cycle.
+
+LSQ obligations
+---------------
+
+The LSQ must keep the following rules. The testbench checks each of them on
+its own stimulus. A match vector without its load is answered as a protocol
+error, but a broken rule of any other kind can forward wrong data without a
+replay.
+
+- **Match vector timing.** For a load issued on pipe p in cycle t, the LSQ
+  presents the match vector on ``mvp_*`` in cycle t+3, on the same pipe and
+  with the same ``mvp_lqid``, or holds ``mvp_valid`` low when the load was
+  cancelled. The verdict appears on ``rvp_*`` in cycle t+6. A match vector
+  that finds no tracked load, or one with another ID, gets replay and counts
+  as a protocol error.
+- **Match vector content.** The vector covers all eight bytes of the load's
+  doubleword, whatever the load's size. A match bit is set only for a store
+  that is older than the load and within W of its tail, and ``mvp_far[b]``
+  only when byte b is written by an older store beyond the window and by none
+  inside it. The encoding is in *Interface and behaviour*, section
+  Verification.
+- **Store data.** A store never crosses an aligned doubleword on the store
+  ports, so the LSQ splits such stores. The data is right-aligned and the
+  mask is non-zero and contiguous. Two stores to one slot may arrive in either
+  order.
+- **No store data after a flush.** After the cycle in which a flush is
+  presented, no store data is sent for any store at or after the flushed
+  index until that index is allocated again. Data in the flush cycle itself is
+  dropped by the block.
+- **Head every cycle.** ``st_head`` is the index of the oldest store still in
+  the queue and is valid in every cycle, including cycles without store
+  traffic. The block invalidates every slot that is older than the head.
+- **Queue size and window.** ``SQ_ENTRIES`` (S) is the LSQ's queue size and
+  ``FWD_ENTRIES`` (W) the block's window. W must divide S, which is checked at
+  elaboration, and every live store must be within S positions of the tail.
+  At W = 32, S is 64 and a store-queue index is 7 bits.
+
+W is fixed at RTL freeze from the synthesis run. If it moves off 32, S becomes
+the smallest multiple of W of at least 64, and the following change for the
+LSQ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - W
+     - S
+     - Index width
+     - ``mvp_match`` width
+     - LSQ pins, 16W + 50
+   * - 24
+     - 72
+     - 8
+     - 192
+     - 434
+   * - 32
+     - 64
+     - 7
+     - 256
+     - 562
+   * - 40
+     - 80
+     - 8
+     - 320
+     - 690
+   * - 48
+     - 96
+     - 8
+     - 384
+     - 818
+
+The index width applies to ``ldp_sqtail``, ``stp_sqidx``, ``st_flush_sqidx``
+and ``st_head``. Any change from the W = 32 row is an interface change for the
+LSQ and is recorded here when it is made.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (850 MHz, 1176 ps) enters at the centre of the north edge and
+``ring_clk`` (100 MHz) at the centre of the south edge. The two are
+asynchronous, and every crossing is inside the block. The block's clock
+insertion delay is given by its Liberty view, and the core top balances its
+own tree against it.
+
+Both resets are synchronous and active low, and each must be driven in the
+domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
+budget and ``ring_rst_n`` from ``ring_clk`` with the ring budget. Either reset
+may be asserted alone. A core reset cancels every load and match vector in
+flight and starts the initialization sweep of 256 cycles, during which loads
+are accepted but get no prediction and ring requests get an error response. A
+ring reset leaves the core side running. The full behaviour is in *Interface
+and behaviour*, section Resets.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - Shift enable and test enable of every clock gate. Held at 0 in
+       ``func``
+   * - ``scan_in``
+     - 17
+     - Chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``
+   * - ``scan_out``
+     - 17
+     - Chain outputs
+
+Shift runs both clocks at 100 MHz. Every flop inverts, because ASAP7 scan
+flops have only an inverting output, so a chain's output is the inverse of its
+input when the chain has an odd number of flops. The chain lengths and order
+come with the scan-inserted netlist.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are straps on M9, where the core grid
+connects to them. Inside the block M8 and M9 carry only its own power straps,
+and signals stay on M1 to M7.
+
+The static IR drop inside the block is at most 3% of the supply on each rail,
+21 mV at 0.7 V, counted from its M9 pins, with 1.2 mW for each of the eight
+SRAMs. The drop of the core grid up to those pins adds to it, so the core
+level must keep its own drop at the block's pins within what is left of the
+core's total limit after the block's 3%. The block's power is reported from
+the sustained workload when the block is signed off.
+
+Edges and pin order
+-------------------
+
+The core outline is 200 x 100 um or larger, at a 2:1 aspect ratio, and is set
+at RTL freeze (see *Specification*, section Floorplan). Bits of a bus are
+placed in ascending order in the direction given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Edge
+     - Direction
+     - Layers
+     - Order
+   * - North
+     - west to east
+     - M5, M7
+     - ``ld0_valid``, ``ld0_lqid``, ``ld0_sqtail``, ``ld0_pc``; then
+       ``fwd0_valid``, ``fwd0_lqid`` and, for bytes 0 to 7,
+       ``fwd0_bytes[b]`` with ``fwd0_data[8b+7:8b]``; then ``core_clk``;
+       then pipe 1 as the mirror image of pipe 0 (bytes 7 to 0, ``ld1_*``
+       last)
+   * - West
+     - north to south
+     - M4, M6
+     - ``st0_valid``, ``st0_sqidx``, ``st0_mask``, ``st0_data``; then
+       ``st_flush_valid``, ``st_flush_sqidx``, ``st_head``; then the same
+       for ``st1_*``. All above the macro row
+   * - East
+     - north to south
+     - M4, M6
+     - For pipe 0, ``mv0_valid``, ``mv0_lqid`` and, for bytes 0 to 7,
+       ``mv0_far[b]`` with ``mv0_match[b*W+W-1:b*W]``, then ``rv0_valid``,
+       ``rv0_lqid``, ``rv0_replay``; then the same for pipe 1
+   * - South
+     - west to east
+     - M5, M7
+     - In the centre gap: ``ring_in_valid``, ``ring_in_flit``,
+       ``ring_node_id``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``ring_out_valid``,
+       ``ring_out_flit``
+
+The east order keeps each byte's W match bits adjacent, so the LSQ's CAM
+output for one byte meets the block as one run of pins. ``ring_node_id`` is a
+static strap, tied by the core top to the core's node number.
+
+Hand-off views
+--------------
+
+The views are built from the routed database by the Makefile. None has been
+built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - The signed-off layout, with the kit macros
+   * - LEF
+     - Abstract with the pins of this chapter, obstructions over the core on
+       every routing layer, and the supply pins on M9
+   * - Liberty
+     - One file for each corner (SS, TT, FF), written from an SDC without the
+       clock port's driving cell, one corner per session. Arcs through the
+       SRAMs rest on their typical-only view and are estimates
+   * - Netlist
+     - Final Verilog netlist with scan
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Constraints for ``func`` and ``shift``
+   * - Pin order
+     - The order of this chapter, as read by the pin placer
+   * - Shape list
+     - The script that builds the allowed SRAM shapes from the kit
+   * - Bank map
+     - The old and new SRAM banking (see *Bank map*)

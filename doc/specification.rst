@@ -1,0 +1,566 @@
+Specification
+=============
+
+Milarite-STLF predicts, for every load, which of the youngest stores supply its
+bytes, and forwards their data four cycles after the load issues. The LSQ later
+presents the load's actual byte-match vector, and the block answers with a
+replay verdict and trains its predictor when the prediction was wrong. One
+instance sits in each of the 96 cores of the server processor.
+
+The block is one flat ``milarite_stlf`` on the ASAP7 kit, clocked by
+``core_clk`` at 850 MHz (1176 ps). It holds about 50,000 standard cells and
+eight ``fakeram_256x64`` SRAMs. Its ports, ring registers and cycle contract are
+defined in *Interface and behaviour*, which this chapter does not repeat.
+
+Design
+------
+
+Each of the two load pipes has its own copy of the predictor, a tagged table of
+4 ways by 256 sets indexed by a hash of the load PC. A hit names up to three
+stores by their distance from the load's store-queue tail, together with each
+store's byte rotation and byte mask. The forwarding buffer holds the data of
+the W youngest stores in flops. For each load, three of its six read ports
+fetch the named stores, and the merge rotates their bytes into memory lanes and
+combines them by mask into one doubleword.
+
+Three cycles after the load, the LSQ presents the match vector. The verify unit
+picks the youngest writer of every byte, compares it with what was delivered
+and returns the verdict three cycles later. A replay also produces a training
+request. Training writes go to both table copies in the same cycle, at most
+once in eight cycles, so at least 7 of 8 lookup cycles give a prediction.
+
+The forwarding window W (``FWD_ENTRIES``) is planned at 32. Any value from
+24 to 48 is allowed, and the value is fixed at RTL freeze from the synthesis
+run. The
+store-queue size S (``SQ_ENTRIES``) belongs to the LSQ. It is 64 at W = 32, and
+W must divide it.
+
+Units
+-----
+
+Every unit is one module in its own file under ``milarite_stlf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Module
+     - Count
+     - Function
+   * - ``stlf_lookup``
+     - 2
+     - Hashes the PC, addresses its four way SRAMs, compares tags, selects the
+       lowest hitting way and tests the confidence. For every way, in parallel
+       with the compare, it forms tail minus distance and its one-hot slot
+       decode, and registers the slot and rotation selects at the end of L2.
+       Instances ``u_lookup0`` and ``u_lookup1``.
+   * - ``stlf_sram``
+     - 8
+     - Wrapper of ``fakeram_256x64`` and the only module that names the kit
+       macro. Instances ``u_way0`` to ``u_way3`` inside each lookup.
+   * - ``stlf_fwd_buf``
+     - 1
+     - W slots of data (64), mask (8), offset (3), index (``SQ_BITS``) and
+       valid in flops. Two write ports with a capture stage and an age guard,
+       six read ports, flush and head scrub.
+   * - ``stlf_merge``
+     - 2
+     - Three 32:1 reads from the registered selects, byte rotation, index and
+       rotation checks beside the data, merge by mask, output register.
+   * - ``stlf_verify``
+     - 2
+     - Match-vector capture at the port, youngest writer per byte in two
+       segments around the tail slot, compare with the delivered slots,
+       verdict register.
+   * - ``stlf_train``
+     - 1
+     - Four-entry request queue, one write in eight cycles to one way of one
+       set in both copies, initialization sweep, victim choice and the record
+       of the last six writes.
+   * - ``stlf_ring_node``
+     - 1
+     - Ring flits on ``ring_clk``, CONTROL, THRESHOLD and the counters on
+       ``core_clk``, and the request and acknowledge handshake between them.
+   * - ``stlf_sync``
+     - 3
+     - Two-flop synchronizer.
+   * - ``stlf_clock_gate``
+     - per group
+     - Wrapper of ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+
+The estimate at W = 32, before repair buffers, is about 33,000 cells: buffer
+storage and writes 5,000, the six read ports 11,000, rotators and merge 4,200,
+verify 4,500, training 3,700, lookup 1,500, tracking registers 1,500 and ring
+node 1,500. The planned size of 50,000 cells leaves room for repair, hold and
+clock-tree buffers and a wider window. Both figures are carried through the
+floorplan below, and the synthesis run at RTL freeze replaces them.
+
+Pipeline
+--------
+
+A load issued in cycle t passes L0 to L4 and receives its forwarded data in
+cycle t+4. Its match vector arrives in cycle t+3 and passes M0 to M3, so the
+verdict appears in cycle t+6. The stage contents, the buffer write order and
+the training rules are defined in *Interface and behaviour* (sections Load
+pipeline, Forwarding buffer, Verification and Training). The table below adds
+where each stage's registers stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Registers at the end of the stage
+   * - L0
+     - t
+     - Load port registers on the north edge, beside their pins.
+   * - L1
+     - t+1
+     - Set index and tag registers above the pipe's macros. The SRAMs latch
+       the address at the end of L1.
+   * - L2
+     - t+2
+     - Slot, rotation and mask selects for three sources, placed beside the
+       pipe's read ports in the buffer band.
+   * - L3
+     - t+3
+     - ``fwdp_*`` output registers beside their north pins, and the record of
+       the delivered slot of every byte.
+   * - S0
+     - s
+     - Store, flush and head capture registers on the west edge.
+   * - S1
+     - s+1
+     - Buffer slots.
+   * - M0
+     - m
+     - Match-vector capture registers in the east column, beside their pins.
+   * - M1
+     - m+1
+     - Youngest writer of every byte.
+   * - M2
+     - m+2
+     - ``rvp_*`` verdict registers beside their pins, and the writer set with
+       its distances for training.
+   * - M3
+     - m+3
+     - Training request, entering the queue.
+
+The delivered-slot record is made in L3 in the buffer band and is used in M2 in
+the east column. It passes through one register stage in each cycle between,
+so its wire of up to 100 um is never on a critical path.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
+uncertainty. A register-to-register path therefore has 1176 - 35 = 1141 ps,
+against which its delay is counted with the 5% late derate. Hold is signed off
+at SS and FF with 8 ps of uncertainty.
+
+The estimates below are built from these unit figures, taken from the kit's SS
+Liberty for RVT cells at 30 ps input slew and 4 fF load and then rounded up:
+
+- flop clock to output 110 ps and setup 55 ps (``SDFHx1``);
+- one logic level 45 ps (``NAND2x1``, ``XOR2x1``, ``AO22x1``, ``BUFx2``);
+- buffered wire on M4 to M7 about 1.5 ps per um (a ``BUFx4`` every 30 um).
+
+The SRAM has only a typical timing view (read 218 ps, setup and hold 50 ps).
+Sign-off derates an instance with only a typical view by 10%, so 240 ps and
+55 ps are used. Every figure that contains them is an estimate, marked (e)
+below, and stays one until a slow view of the macro exists.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers. The time
+left inside the block is the period less the external delay, and the path must
+fit that less the 35 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Path
+     - External
+     - Inside
+     - Less 35 ps
+     - Estimate with derate
+   * - ``ld*`` pin to L0 register
+     - 530 ps
+     - 646 ps
+     - 611 ps
+     - 121 ps
+   * - ``st*`` pin to S0 register
+     - 470 ps
+     - 706 ps
+     - 671 ps
+     - 121 ps
+   * - ``mv*`` pin to M0 register
+     - 765 ps
+     - 411 ps
+     - 376 ps
+     - 121 ps
+   * - L3 register to ``fwd*`` pin
+     - 590 ps
+     - 586 ps
+     - 551 ps
+     - 194 ps
+   * - M2 register to ``rv*`` pin
+     - 765 ps
+     - 411 ps
+     - 376 ps
+     - 194 ps
+   * - ``ring_*`` (period 10 ns)
+     - 4 ns
+     - 6 ns
+     - 5.965 ns
+     - one register
+
+An input path is an input buffer, up to 10 um of wire and the register's setup
+(45 + 15 + 55 = 115 ps, 121 ps with derate). An output path is the register,
+one buffer and 20 um of wire (110 + 45 + 30 = 185 ps, 194 ps with derate). Only
+a register may stand behind an LSQ pin, because the 376 ps that is left after
+uncertainty must also absorb the port register's offset from the mean clock
+arrival.
+
+Internal stages
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Stage
+     - Path and its parts
+     - Sum
+     - With derate
+   * - L1
+     - Register 110, index hash and training-address mux 2 levels, address
+       buffering 1 level, hold delay 2 levels, 60 um from the north edge and
+       30 um to the two channels, SRAM setup 55 (e)
+     - 525 ps
+     - 549 ps (e)
+   * - L2
+     - SRAM read 240 (e), 65 um of read data to the compare, 5-bit subtract 4
+       levels, one-hot decode 2 levels, way select 2 levels, 40 um to the
+       select registers, setup 55
+     - 813 ps
+     - 841 ps (e)
+   * - L3
+     - Register 110, select fanout 2 levels and 50 um, 32:1 AND-OR read 5
+       levels, rotate 3 levels and 50 um, merge 2 levels, 20 um to the output
+       register, setup 55
+     - 885 ps
+     - 929 ps
+   * - S1
+     - Register 110, 100 um from the west edge to the buffer, age compare 4
+       levels, flush, head and pipe conditions 2 levels, write-enable fanout 2
+       levels and 50 um, data mux 1 level, setup 55
+     - 795 ps
+     - 835 ps
+   * - M1
+     - Register 110, tail-segment mask 1 level, 32-bit priority 5 levels,
+       segment choice 2 levels, 20 um, setup 55
+     - 555 ps
+     - 583 ps
+   * - M2
+     - Register 110, one-hot compare 4 levels, byte and far reduction 2
+       levels, pairing 1 level, 20 um, setup 55
+     - 510 ps
+     - 536 ps
+   * - K
+     - Training write register 110, write-data fanout 3 levels and 115 um to
+       the farthest macro, hold delay 2 levels, SRAM setup 55 (e)
+     - 563 ps
+     - 588 ps (e)
+
+The worst stage is L3 at 929 ps, 212 ps inside the 1141 ps budget. The tag
+compare of L2 (XOR, a 3-level reduction, valid and priority, and the select
+buffer) is 7 levels deep and runs beside the 8-level slot arithmetic, so it is
+not the longer branch. L3 stays within its budget because the slot arithmetic
+is done in L2 and the rotation and index checks of L3 run beside the data. The
+training request is formed over M2 and M3, with the writer set and its
+distances registered between them, so neither half is longer than M1. The ring
+side has 6 ns for any path and carries no budget of interest.
+
+These are estimates and not measurements. The figures that sign-off holds are
+set at RTL freeze from the synthesis run and then from placement, and are
+recorded with the runs.
+
+Hold
+~~~~
+
+The SRAM inputs need 55 ps (e) of hold plus 8 ps of uncertainty. At FF a flop's
+clock to output is 43 to 53 ps, so most macro inputs need one or two delay
+buffers. There are 74 inputs per macro (address 8, write data 64, ``we_in``
+and ``ce_in``), 592 in all, and their buffers are placed just above the macro
+row. Ports have a minimum external delay of 0, so the input capture registers
+are checked for hold at FF with their own input buffer.
+
+Memories
+--------
+
+The predictor uses eight ``fakeram_256x64`` macros, one per way per pipe, with
+128 Kbit in all. Way w of pipe p is ``u_lookup<p>/u_way<w>``, and its word at
+address i is the entry of set i, way w, in the layout of *Interface and
+behaviour*, section Predictor table. The bank map gives the old layout beside
+the new one.
+
+The macro is 16.72 x 42.0 um, single ported, with every signal pin on one side
+on M4 and obstructions on M1 to M4. Read data is at the bottom of the pin side
+(up to y = 18.2 um), write data above it, and address, ``we_in``, ``ce_in`` and
+``clk`` at the top (y = 38.2 to 41.7 um). ``ce_in`` is asserted only for a
+valid lookup or a training write, which limits the macro's power to real
+accesses. A training write asserts ``ce_in`` and ``we_in`` on the same set and
+way of both pipes, and the lookups of both pipes in that cycle are blocked.
+
+The kit's behavioural model ORs a write into the old word, which breaks every
+overwrite that clears bits and leaves the initialization sweep unable to clear
+an unknown word. The project therefore keeps its own model of the macro, which
+overwrites the word and, like the kit's, returns the old word in a write cycle.
+It is named as the macro's model in the sign-off configuration and is the only
+model used in simulation.
+
+The shape-list script builds the list of allowed macro shapes from the kit's
+fakeram LEF files at build time and removes 256x256. The build fails when the
+netlist instantiates any shape that is not on the list.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (850 MHz) enters at the north centre and drives every datapath,
+table and counter register and the SRAM clocks. ``ring_clk`` (100 MHz,
+asynchronous) enters at the south centre and drives only the ring side of the
+ring node. Clock gating uses ``stlf_clock_gate``, whose test enable is
+``scan_en``, so every register is clocked in shift mode. The SRAM clock pins
+are leaves of the ``core_clk`` tree. Registers on port paths must arrive within
+the sign-off skew window around the mean clock arrival, because every port
+budget counts from that mean.
+
+Three signals cross between the clocks: ``req`` from the ring side, ``ack`` and
+the core-ready flag from the core side. Each goes through its own
+``stlf_sync``. The request fields and the response register are held stable
+while the handshake is open, so they are sampled only after their own control
+has passed two synchronizer stages. Each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.176 ns)
+with ``set_false_path -hold``. The held data is first sampled at least two
+``core_clk`` periods after it is launched, so one period is a safe bound.
+
+Both resets are synchronous and active low, each sampled by its own clock, and
+there is no reset synchronizer in the block. ``core_rst_n`` is timed as an
+input with the default 530 ps budget and must reach every reset register
+within the 611 ps that remain. The farthest register is about 200 um from the
+south-centre pin. With 200 um of buffered wire (300 ps), a fanout tree of 4
+levels (180 ps) and the setup, the estimate is 559 ps with derate.
+``ring_rst_n`` has the ring budget. What each reset does is specified in
+*Interface and behaviour*, section Resets.
+
+Modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by case
+analysis. In ``shift`` both clocks run at 100 MHz and every port has 4 ns of
+the 10 ns period.
+
+Scan
+----
+
+Every flop is a scan flop. ASAP7 scan flops (``SDFH``) have only an inverting
+output, so every chain inverts at each flop. There are about 6,500 flops in 17
+chains: chains 0 to 15 on ``core_clk`` and chain 16 on ``ring_clk``. No chain
+mixes clocks, so no lockup latch is needed between domains. The 16 core chains
+hold about 400 flops each, a shift of 4 us per load at 100 MHz. Chains are
+stitched in placement order, and ``scan_in`` and ``scan_out`` of every chain
+are at the south centre. Chain lengths are set at RTL freeze from the
+scan-inserted netlist.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle, wider than tall, at 54% utilization.
+Utilization counts cells, taps and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 33,000 cells
+     - 50,000 cells
+   * - Scan flops, 6,500 x 0.3645 um² (``SDFHx1``)
+     - 2,369 um²
+     - 2,369 um²
+   * - Other cells at about 0.10 um² each
+     - 2,650 um²
+     - 4,350 um²
+   * - Taps and end caps (about 3,700 of 0.029 um²)
+     - 108 um²
+     - 108 um²
+   * - Macros, 8 x 16.72 x 42.0 um
+     - 5,618 um²
+     - 5,618 um²
+   * - Core area at 54%
+     - 19,898 um²
+     - 23,047 um²
+   * - Core, 2:1
+     - 199.5 x 99.7 um
+     - 214.7 x 107.3 um
+
+The macro row sets a floor of 200 um on the core width (see below). The core
+is the larger of the 54% outline and that floor. The floor binds when the
+placed cell area is below 0.54 x 200 x 100 - 5,618 - 108 = 5,074 um². The
+33,000-cell estimate lies just below it, before repair and hold buffers, so
+the outline is set at RTL freeze from the synthesized, scan-inserted area with
+the buffers of the trial placement. The floorplan check holds the width and the
+utilization from then on.
+
+Macro row
+~~~~~~~~~
+
+The eight macros stand in one row along the south edge, flush with the core
+edge. Pipe 0's four ways fill the west half and pipe 1's the east half. Within
+a pipe, ways 0 and 1 face each other across a 10 um channel, and so do ways 2
+and 3. Way 0 and way 2 are mirrored (``MY``, pins east) and ways 1 and 3 are
+not (``R0``, pins west). Ways 1 and 2 abut on their pin-less sides. Neither
+orientation flips the macro vertically, so address and control pins stay at
+the top, next to the lookup logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the row
+     - Width
+   * - Eight macros, 8 x 16.72 um
+     - 133.76 um
+   * - Four channels, 4 x 10 um
+     - 40.00 um
+   * - Macro row
+     - 173.76 um
+   * - Centre gap for the south pins, at least
+     - 16.00 um
+   * - West and east ends, at least 2 x 5 um
+     - 10.00 um
+   * - Least core width
+     - 199.76 um, so 200 um
+
+A channel carries the 139 signal pins of each of its two macros, 278 nets
+that leave it northwards. The channel's 10 um offers 277 M3 and 208 M5 tracks,
+enough with the power straps taken out. Channels are placement blockages,
+because rows that short get no taps. When the core is wider than 200 um, the
+extra width goes to the centre gap and the ends stay at 5 um.
+
+A pipe's four ways span 4 x 16.72 + 2 x 10 = 86.9 um. The lookup logic of
+each pipe sits directly above its macros, with the index registers over the
+middle of the span, so that no address or read-data wire is longer than about
+65 um.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - Just above the row
+     - Hold and repair buffers of the macro inputs, then each pipe's lookup
+       above its own macros, and the training unit above the centre gap
+   * - Band below the north edge
+     - Forwarding buffer storage in the middle, pipe 0's read ports, rotators
+       and merge to its west and pipe 1's to its east, each ordered by byte
+       lane, with the L0 and output registers along the north edge
+   * - West edge
+     - Store, flush and head capture registers
+   * - East column
+     - Match-vector capture, verify of both pipes and the verdict registers
+   * - South centre
+     - Ring node, synchronizers and the scan ends
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 14 14
+
+   * - Edge
+     - Ports
+     - Pins, W = 32
+     - Pins, W = 48
+     - Layers
+   * - North
+     - Load issue, forwarded data, ``core_clk``
+     - 287
+     - 289
+     - M5, M7
+   * - West
+     - Store data, flush, head
+     - 175
+     - 179
+     - M4, M6
+   * - East
+     - Match vector, verdict
+     - 562
+     - 818
+     - M4, M6
+   * - South
+     - Ring, ``ring_clk``, resets, scan
+     - 143
+     - 143
+     - M5, M7
+
+The LSQ group has, for each pipe, ``mvp_valid`` (1), ``mvp_lqid`` (7),
+``mvp_match`` (8W), ``mvp_far`` (8), ``rvp_valid`` (1), ``rvp_lqid`` (7) and
+``rvp_replay`` (1), that is 8W + 25, so 16W + 50 for both pipes. Pins are
+placed at two track pitches. On the 58 um of the east edge above the macro row
+(at a 100 um core height), M4 holds 604 pins and M6 holds 453. The 1,057 places
+take the 818 pins of W = 48, and the 5 um east end lets pins go lower if
+needed. The macro row is kept off the east edge for this reason. The south pins
+use the centre gap, in which M5 and M7 offer 166 and 125 places for 143 pins.
+The pin order on every edge is given in *Integration notes*.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals and clocks route on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid is a single VDD and VSS domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the cell rows, 0.54 um pitch
+   * - M5, M6
+     - Straps over the whole core, also over the macros, where M5 connects
+       down to the macros' M4 supply stripes
+   * - M7
+     - Sparse straps that join M6 to M8 and leave most M7 tracks to signals
+   * - M8, M9
+     - Power-only straps, with the block's VDD and VSS pins on M9
+
+The static drop is limited to 3% of the supply on each rail, that is 21 mV at
+the typical 0.7 V. The cell power is taken from the sustained workload on the
+final netlist, and each macro adds 1.2 mW, 9.6 mW or 13.7 mA for the eight. A
+follow-pin rail reaches a strap within 2.7 um, so the rails take a small part
+of the 21 mV and most of it is spent in the straps and vias from M5 up to M9.
+Their widths and pitches are set in the power-grid script and held by the
+sign-off drop check. The limit is the block's own share of the core's budget,
+counted from its M9 pins.
+
+Threshold voltages
+------------------
+
+SLVT cells are limited to 35% of the cell count, for the core's leakage
+budget. LVT is unrestricted. The share is measured on the final netlist by the
+project's own script, because sign-off does not measure it.
