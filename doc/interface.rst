@@ -600,14 +600,15 @@ start of the write cycle.
      - The same flit
    * - request for this node
      - core not ready
-     - Error response: kind 3, dest = src, src = id, same addr, data 0
+     - Error response: kind 3, retry 0, dest = src, src = id, same addr,
+       data 0
    * - request for this node
      - access open
      - The same flit with retry set
    * - request for this node
      - otherwise
      - None; the access opens
-   * - response for this node
+   * - response (kind 2 or 3) for this node
      -
      - None; the flit is removed
    * - none
@@ -633,7 +634,8 @@ synchronized ``req`` is high, ``ack`` is low, the core is ready and the core
 side has seen ``req`` low since its last reset, it performs the access: a
 write updates the register at the end of the cycle, and a read loads the
 response register with the register's value at the start of the cycle. ``ack``
-rises at the same edge. The ring side synchronizes ``ack`` through two
+rises at the same edge. Only edges at which ``core_rst_n`` is high count
+towards having seen ``req`` low. The ring side synchronizes ``ack`` through two
 ``ring_clk`` registers; at an edge where ``req`` is high and the synchronized
 ``ack`` is high it loads the response from the response register and drops
 ``req``. The core side drops ``ack`` at the first edge where ``ack`` is high and
@@ -666,9 +668,11 @@ cycle after the reset.
 ``ring_rst_n`` was sampled low. The reset closes any open access and drops ``req``;
 the synchronizers keep running. The core side is not reset: it finishes or
 abandons its half of the handshake (it drops ``ack`` once it sees ``req`` low)
-and keeps its registers and counters. A request arriving in the first ring
-cycle after the reset is taken if the synchronized ``ack`` is low and the core
-is ready.
+and keeps its registers and counters. A ring reset must last at least three
+ring cycles, so that an ``ack`` raised by the core for the dropped request is
+seen by the ring side before it takes a new request. A request arriving in the
+first ring cycle after the reset is taken if the synchronized ``ack`` is low and
+the core is ready.
 
 Order of requests on one resource
 ---------------------------------
