@@ -576,9 +576,9 @@ output slot.
 
 Other addresses read 0 and ignore writes. Counters are 24 bits, wrap, and are
 set to 0 by a write of any value. A counter counts an event at the edge where
-it is registered: ``LOADS`` at the end of cycle t, ``BLOCKED`` at the end of
-t+1, ``FORWARDED`` at the end of t+3, ``REPLAYS`` and ``PROTOCOL_ERRORS`` at
-the end of m+2, ``TRAIN_DROPPED`` at the end of m+3, and ``TRAIN_WRITES`` and
+it is registered: ``LOADS`` and ``BLOCKED`` at the end of cycle t+1,
+``FORWARDED`` at the end of t+3, ``REPLAYS`` and ``PROTOCOL_ERRORS`` at the end
+of m+2, ``TRAIN_DROPPED`` at the end of m+3, and ``TRAIN_WRITES`` and
 ``ALLOC_DROPPED`` at the end of the write cycle k. A write that clears a
 counter wins over an event in the same cycle. A ring write takes effect at the
 end of its access cycle. The forwarding decision of a load uses CONTROL and
