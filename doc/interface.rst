@@ -251,7 +251,8 @@ presented in cycle s. At that edge, in this order:
    - slot j is still valid after steps 1 and 2 and X is older than the store
      that it holds;
    - the other pipe presents a store for slot j in the same cycle that is
-     younger than X, or has the same index and is pipe 1.
+     younger than X, or has the same index and is pipe 1, whether or not that
+     store is itself written.
 
 A written slot becomes valid with X's index, data, mask and offset. Loads read
 the buffer as it stands at the start of their read cycle (L3, cycle t+3), so
