@@ -73,7 +73,7 @@ the testbench runs in *Verification*.
        requests are queued before the first write lands, and a second
        allocation puts the same tag into another way, so the set hits in two
        ways.
-     - A record of the last six writes (set, tag, way). An allocation that
+     - A record of the last four writes (set, tag, way). An allocation that
        matches a newer write becomes an update of that way, and the victim
        skips ways written since the lookup. On a double hit the lowest way
        wins.

@@ -472,8 +472,9 @@ A dropped request leaves the queue without a write and counts in
 ``ALLOC_DROPPED``; the next request can then be resolved in cycle k+1. A write
 writes the entry into way w of the set in both copies at the end of cycle k,
 and counts in ``TRAIN_WRITES``. Loads whose L1 cycle is k are blocked. From the
-lookup to the write of a request is at most 40 cycles, in which at most five
-training writes take place; the block keeps a record of the last six writes.
+lookup to the write of a request is at most 40 cycles. At most one training
+write falls between the lookup and the enqueue, and one for each of the three
+requests ahead, so the block keeps a record of the last four writes.
 
 **Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
 is the first with ``core_rst_n`` high) every way of set i is written with an
@@ -584,8 +585,9 @@ of m+2, ``TRAIN_DROPPED`` at the end of m+3, and ``TRAIN_WRITES`` and
 counter wins over an event in the same cycle. A ring write takes effect at the
 end of its access cycle. The forwarding decision of a load uses CONTROL and
 THRESHOLD as they stand at the start of its L2 cycle, the training decision of
-a verdict those at the start of cycle m+2, and the victim choice those at the
-start of the write cycle.
+a verdict those at the start of cycle m+2, and the resolution of a training
+write in cycle k those at the start of cycle k-1, because the write is driven
+from registers.
 
 **Ring side.** At each rising edge of ``ring_clk``, with ``id`` =
 ``ring_node_id``, the arriving flit is handled as follows.

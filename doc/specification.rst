@@ -76,7 +76,7 @@ Every unit is one module in its own file under ``milarite_stlf``.
      - 1
      - Four-entry request queue, one write in eight cycles to one way of one
        set in both copies, initialization sweep, victim choice and the record
-       of the last six writes.
+       of the last four writes.
    * - ``stlf_ring_node``
      - 1
      - Ring flits on ``ring_clk``, CONTROL, THRESHOLD and the counters on

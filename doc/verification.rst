@@ -1,0 +1,263 @@
+Verification
+============
+
+The RTL is checked against a cycle-exact reference model written from
+*Interface and behaviour* alone. A generator drives the model with the traffic
+of an LSQ and a ring, and writes the inputs and expected outputs of every cycle
+into vector files. The testbench ``stlf_tb`` replays the vectors on
+``milarite_stlf`` and compares every output of both clock domains in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``model/stlf_model.py``
+     - Reference model, Python 3 with the standard library only
+   * - ``tb/gen_vectors.py``
+     - LSQ and ring environment, the runs, and the vector writer
+   * - ``tb/vectors/``
+     - Generated vectors, three files per run
+   * - ``tb/stlf_tb.sv``
+     - Testbench
+   * - ``mk/bench.mk``
+     - ``make vectors`` and ``make sim``
+
+Reference model
+---------------
+
+The model holds the core side and the ring side of the block and updates each
+at the rising edges of its own clock, taken in time order. Both clocks start
+low at time 0 and toggle every half period, so the rising edges of
+``core_clk`` are at 588 ps + k x 1176 ps and those of ``ring_clk`` at
+5 ns + k x 10 ns. Both periods are multiples of 8 ps and the first edges differ
+by 4412 ps, which is 4 modulo 8, so two rising edges are never closer than
+4 ps and every synchronizer samples a settled value. The cross-domain signals
+(``req`` with the held kind, address and data, ``ack``, the ready flag and the
+response register) are read by the other side as they stand at its edge. The
+parameters W and S are constructor arguments, and the generator reads
+``FWD_ENTRIES`` and ``SQ_ENTRIES`` from ``stlf_pkg``.
+
+Cycle 0 of each clock is the time before its first rising edge. Core inputs of
+cycle i are sampled at the edge that ends it, and the outputs compared in cycle
+i are those loaded at the edge that begins it. Both resets are low from time
+0, the core reset for 10 core cycles and the ring reset for 3 ring cycles, so
+every output is defined from cycle 1 of its clock, and every synchronizer
+holds a defined value before the ring reset ends.
+
+Where the specification leaves a choice, the model takes the reading below.
+All readings are kept in one class of the model, and the model notes every
+cycle in which a reading changes an output, so that the generator can report
+which runs depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Open point
+     - Reading
+   * - Tag in the record of writes for a write that clears a way
+     - The request's tag, so that rule 1 also matches a cleared way
+   * - Rule 1 finds the request's tag in two ways of the set
+     - The way of the newer write
+   * - A younger store on the other pipe for the same slot is itself dropped
+       by the flush
+     - The older store is still dropped, because the younger one was
+       presented
+   * - Fall of the synchronized ready flag
+     - The second synchronizer stage reads low at this edge and read high at
+       the previous one
+   * - Kind 3 flit addressed to this node
+     - A response, removed
+   * - ``REPLAYS`` and protocol errors
+     - A protocol error is a verdict with replay and counts in ``REPLAYS``
+   * - Retry bit of an error response
+     - 0
+   * - Held kind, address and data after a ring reset
+     - Kept. With these clock periods the core side always serves a request
+       before the next ring edge, so this cannot be observed
+   * - ``req`` synchronizer of the core side during a core reset
+     - Keeps running. The 256-cycle sweep hides the difference
+
+Environment
+-----------
+
+The generator runs the model in step with its own LSQ and ring. The LSQ
+allocates stores with contiguous masks and random data (the bytes above the
+store's size are random too), sends their data on either store pipe after a
+chosen delay and in a chosen order, retires them in order and presents
+``st_head`` in every cycle. A flush rolls the tail back to the flushed index
+and cancels the match vector of every load in flight whose tail is beyond it.
+Each load reads one doubleword, and its match vector is computed three cycles
+later from the stores then in the queue: every older store within W of the
+load's tail that writes the doubleword sets its bytes in its slot, and bytes
+written only beyond the window set ``mvp_far``. At most S stores are live.
+
+Load programs repeat a body of 8 cycles. A load that always reads the store
+at the same distance has a fixed pattern and is learned, and a load with a new
+PC in every pass misses and asks for an allocation. Because rule 1 writes
+confidence 0, a PC whose requests are still queued when it misses again does
+not gain confidence, so the runs teach the fixed loads one at a time before
+the other traffic starts.
+
+The ring side is a sender that waits for the response of each access, sends
+a request again two ring cycles after it came back with retry set, and gives
+up after a time-out when the access was discarded. It also sends flits for
+other nodes and responses addressed to this node.
+
+Deliberate protocol errors (match vectors with another ID or with no load, and
+match vectors for loads presented during a core reset) are the only breaches
+of the interface in the stimulus.
+
+Vector files
+------------
+
+Each run has three files, written as one hexadecimal word per line after two
+comment lines that name the generator and its command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - File
+     - Word
+     - Content
+   * - ``NAME.meta.hex``
+     - 32 bits
+     - Cycle counts, clock periods, ``ring_node_id``, W, S, word widths and
+       whether the run prints figures
+   * - ``NAME.core.hex``
+     - 752 bits
+     - One word per core cycle: the core inputs, the LSQ tail, the expected
+       ``fwd*`` and ``rv*`` outputs, and the check and window flags
+   * - ``NAME.ring.hex``
+     - 100 bits
+     - One word per ring cycle: ``ring_rst_n``, the input flit and the expected
+       output flit
+
+A match vector is stored as up to eight pairs of a slot and a byte mask, which
+the testbench expands to 8W bits. Leading zeros are not written. The nine runs
+take 3.4 MB.
+
+Testbench
+---------
+
+``stlf_tb`` reads the run named by ``+test=NAME``, checks that the vectors fit
+the package's W and S and that ``+period_ns`` is the period they were made
+for, and starts both clocks. It drives the inputs of each clock a quarter
+period after the rising edge and compares the outputs of that domain at three
+quarters, from cycle 1 on. ``scan_en`` and ``scan_in`` are held at 0 and
+``scan_out`` is not compared. Each mismatch prints the cycle, port, expected
+and seen value, and the run stops after 20 mismatches. The last line is
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends the run after the
+vectors' duration plus 1 us.
+
+The testbench also checks its own stimulus: store masks are contiguous and not
+0, and no store data is presented for a flushed store after the flush cycle.
+For the second check the core word carries the LSQ tail, from which the
+testbench knows which indices a flush removes and when they are allocated
+again. A breach fails the run through an assertion.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Run
+     - Core cycles
+     - Content
+   * - ``workload``
+     - 3,265
+     - Two loads in every cycle, one store allocated per cycle, learned loads
+       at distances 1 to W with one, two and partial-mask sources, a far load
+       and new-PC misses that keep the training queue full, so a training
+       write takes place every 8 cycles. Prints the figures below.
+   * - ``flush``
+     - 2,206
+     - Flush and store data in one cycle (either pipe), in consecutive cycles,
+       and data for a reallocated index after a flush; two stores for one
+       slot whose younger one is flushed; slot-mates flushed without data and
+       the index coming round again; head scrub timing; the wrap bit of a
+       slot's index; mixed traffic with random flushes.
+   * - ``store_order``
+     - 1,901
+     - Older store data after younger data for the same slot, 1 to 4 cycles
+       later and in the same cycle on either pipe, with full and partial
+       masks; the younger store replacing the older one; one index on both
+       pipes in one cycle; mixed traffic with data out of order.
+   * - ``training``
+     - 2,837
+     - Confidence climbing to a forward threshold of 3; distance 2 retrained
+       to 1 and distance 3 at offset 4 retrained to 1 at offset 0; one PC
+       looping on both pipes and missing, then three more tags in its set;
+       victim choice with confidences 3, 0, 2, 1 and protect 2, protect 0;
+       a far byte clearing the hit way and the next allocation taking it;
+       five misses to one set before any write; a hit dropped because its way
+       was allocated after its lookup; training disabled; a full, overflowing
+       queue.
+   * - ``ring_regs``
+     - 5,299
+     - Error responses during the sweep; every address read and the
+       writable ones written with bits outside their fields; enables and
+       thresholds changed under traffic; every counter cleared under traffic
+       and read back; a response waiting behind passing flits; requests
+       retried while an access is open; responses of both kinds addressed to
+       this node; a request that arrives with retry set.
+   * - ``core_reset``
+     - 3,886
+     - Core reset alone in mid-traffic, with loads, store data, a match vector
+       and a ring request in the first cycle after it; core reset during an
+       open ring read, before and after the core side served it; ring
+       accesses during a long core reset and during the sweep; a one-cycle
+       reset after a load, with match vectors on both sides; a store written
+       before a reset not forwarded after it.
+   * - ``ring_reset``
+     - 1,975
+     - Ring reset alone in mid-traffic with a request in the first ring cycle
+       after it; during the core side's half of a write and while a response
+       waits; with ``ack`` still high, so that the first request is retried;
+       a long reset under traffic.
+   * - ``random_a``
+     - 4,370
+     - Random load program, data delays and order, flushes, load tails behind
+       the queue tail, protocol errors, ring accesses and passing flits.
+   * - ``random_b``
+     - 5,672
+     - As ``random_a`` with another seed, with core and ring resets at random
+       points.
+
+All runs together are 31,411 core cycles and take about 2 s in Verilator at
+RTL.
+
+Workload figures
+----------------
+
+The loads are first paused. ``LOADS`` and ``BLOCKED`` are cleared by ring
+writes, and the generator waits until the training queue and every pipeline
+stage are empty. The window then starts at cycle t0, the first cycle of a
+pass of the load program, in which a new-PC load is issued. Loads are issued
+in both pipes in every cycle from t0 to t0 + 2047 (256 periods of 8 cycles),
+and then stop. The first request reaches the queue at the end of cycle t0 + 6,
+so training writes take place in cycles t0 + 7 + 8i. Exactly 256 of them fall
+in the lookup cycles t0 + 1 to t0 + 2048 of the window's loads, and they block
+512 of the 4,096 lookups.
+
+After the loads have drained, ``LOADS`` and ``BLOCKED`` are read through the
+ring. The testbench takes both values from the response flits that the block
+sends and prints ``FIGURE lookup_pct`` as 100 x (LOADS - BLOCKED) / LOADS. It
+counts ``fwd0_valid`` and ``fwd1_valid`` in cycles t0 + 4 to t0 + 2051, which
+the core words flag, and prints ``FIGURE loads_per_cycle`` as that count over
+2,048. The expected values are 87.5 and 2.0. Every run also prints
+``FIGURE cycles`` with its core cycle count.
+
+Running
+-------
+
+``make vectors`` regenerates ``tb/vectors`` from the model, which takes about
+10 s. ``make sim`` builds the testbench in ``build/bench`` with Verilator and
+runs every run, or only ``TEST=NAME``, with ``+period_ns=1.176``. Each run's
+log is ``build/bench/NAME.log``.
