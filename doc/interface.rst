@@ -477,7 +477,7 @@ write falls between the lookup and the enqueue, and one for each of the three
 requests ahead, so the block keeps a record of the last four writes.
 
 **Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
-is the first with ``core_rst_n`` high) every way of set i is written with an
+is the first after the core reset, see Resets) every way of set i is written with an
 all-zero entry in cycle i. Loads whose L1 cycle falls in the sweep are blocked.
 
 Ring node
@@ -637,8 +637,8 @@ synchronized ``req`` is high, ``ack`` is low, the core is ready and the core
 side has seen ``req`` low since its last reset, it performs the access: a
 write updates the register at the end of the cycle, and a read loads the
 response register with the register's value at the start of the cycle. ``ack``
-rises at the same edge. Only edges at which ``core_rst_n`` is high count
-towards having seen ``req`` low. The ring side synchronizes ``ack`` through two
+rises at the same edge. Only edges at which the core reset is not in force
+count towards having seen ``req`` low. The ring side synchronizes ``ack`` through two
 ``ring_clk`` registers; at an edge where ``req`` is high and the synchronized
 ``ack`` is high it loads the response from the response register and drops
 ``req``. The core side drops ``ack`` at the first edge where ``ack`` is high and
@@ -656,15 +656,21 @@ edge. The response register is never reset.
 Resets
 ------
 
-**Core reset.** While ``core_rst_n`` is low no core-side input is accepted.
-``fwdp_valid`` and ``rvp_valid`` are 0 in every cycle that follows an edge at
-which ``core_rst_n`` was sampled low, since they come from registers. The reset cancels every load and match
-vector in flight, invalidates every buffer slot, empties the training queue and
-its record of writes, clears the counters, sets CONTROL and THRESHOLD to their
-reset values, drops ``ack`` and the ready flag, and starts the initialization
-sweep in the first cycle after it. A match vector presented after the reset for
-a load issued before it is a protocol error. Loads are accepted from the first
-cycle after the reset.
+**Core reset.** ``core_rst_n`` is registered once at the port, and the block
+acts on the registered value, the *core reset*. A core reset is therefore in
+force in cycle r+1 when ``core_rst_n`` is low in cycle r. In every cycle in
+which the core reset is in force, every core-side register named here is reset
+at the edge that ends the cycle, no core-side input is accepted at that edge,
+and ``fwdp_valid`` and ``rvp_valid`` are 0 in the cycle that follows.
+
+The core reset cancels every load and match vector in flight, invalidates every
+buffer slot, empties the training queue and its record of writes, clears the
+counters, sets CONTROL and THRESHOLD to their reset values, and drops ``ack``
+and the ready flag. Cycle 0 is the first cycle in which the core reset is no
+longer in force, which is the second cycle with ``core_rst_n`` high. Loads,
+stores and match vectors are accepted from cycle 0, and the initialization
+sweep starts in cycle 0. A match vector presented after the reset for a load
+issued before it is a protocol error.
 
 **Ring reset.** While ``ring_rst_n`` is low no flit is accepted, and
 ``ring_out_valid`` is 0 in every ring cycle that follows an edge at which

@@ -76,6 +76,14 @@ module milarite_stlf
     illegal_parameter_combination u_stop();
   end
 
+  // core reset register
+  // The port's reset is registered once, so that its fanout to every control flop of the block
+  // gets a whole cycle instead of what the input budget leaves.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk)
+    core_reset_n <= core_rst_n;
+
   // configuration
   logic                 predict_en;
   logic                 train_en;
@@ -154,7 +162,7 @@ module milarite_stlf
   // load lookup
   stlf_lookup #(.PIPE(0)) u_lookup0 (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .ld_valid      (ld0_valid),
     .ld_pc         (ld0_pc),
     .ld_lqid       (ld0_lqid),
@@ -186,7 +194,7 @@ module milarite_stlf
 
   stlf_lookup #(.PIPE(1)) u_lookup1 (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .ld_valid      (ld1_valid),
     .ld_pc         (ld1_pc),
     .ld_lqid       (ld1_lqid),
@@ -219,7 +227,7 @@ module milarite_stlf
   // store buffer
   stlf_fwd_buf u_fwd_buf (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .st0_valid      (st0_valid),
     .st0_sqidx      (st0_sqidx),
@@ -242,7 +250,7 @@ module milarite_stlf
   // read and merge
   stlf_merge #(.PIPE(0)) u_merge0 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .l3_valid       (l3_valid[0]),
     .l3_lqid        (l3_lqid[0]),
     .l3_sqtail      (l3_sqtail[0]),
@@ -285,7 +293,7 @@ module milarite_stlf
 
   stlf_merge #(.PIPE(1)) u_merge1 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .l3_valid       (l3_valid[1]),
     .l3_lqid        (l3_lqid[1]),
     .l3_sqtail      (l3_sqtail[1]),
@@ -329,7 +337,7 @@ module milarite_stlf
   // match vector check
   stlf_verify #(.PIPE(0)) u_verify0 (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .mv_valid          (mv0_valid),
     .mv_lqid           (mv0_lqid),
     .mv_match          (mv0_match),
@@ -368,7 +376,7 @@ module milarite_stlf
 
   stlf_verify #(.PIPE(1)) u_verify1 (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .mv_valid          (mv1_valid),
     .mv_lqid           (mv1_lqid),
     .mv_match          (mv1_match),
@@ -408,7 +416,7 @@ module milarite_stlf
   // training and table writes
   stlf_train u_train (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .rq_valid          (rq_valid),
     .rq_set            (rq_set),
     .rq_tag            (rq_tag),
@@ -441,7 +449,7 @@ module milarite_stlf
     .ring_out_valid    (ring_out_valid),
     .ring_out_flit     (ring_out_flit),
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .core_ready        (core_ready),
     .ev_load           (2'(load_event[0]) + 2'(load_event[1])),
     .ev_forwarded      (2'(forwarded_event[0]) + 2'(forwarded_event[1])),
