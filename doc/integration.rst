@@ -90,7 +90,8 @@ replay.
   dropped by the block.
 - **Head every cycle.** ``st_head`` is the index of the oldest store still in
   the queue and is valid in every cycle, including cycles without store
-  traffic. The block invalidates every slot that is older than the head.
+  traffic. The block invalidates every slot whose store is not at or after the
+  head.
 - **Queue size and window.** ``SQ_ENTRIES`` (S) is the LSQ's queue size and
   ``FWD_ENTRIES`` (W) the block's window. W must divide S, which is checked at
   elaboration, and every live store must be within S positions of the tail.

@@ -241,13 +241,14 @@ presented in cycle s. At that edge, in this order:
 
 1. **Flush.** If a flush F was presented in cycle s, every valid slot whose
    index is at or after F becomes invalid.
-2. **Head scrub.** Every valid slot whose index is older than the head H
-   presented in cycle s becomes invalid.
+2. **Head scrub.** Every valid slot whose index is not at or after the head H
+   presented in cycle s becomes invalid. This also removes a store that the
+   head passed by exactly S positions, when a full queue retires in one cycle.
 3. **Writes.** A store X presented in cycle s on either pipe is written into its
    slot j unless one of these holds, in which case it is dropped:
 
    - a flush F was presented in cycle s and X is at or after F;
-   - X is older than H;
+   - X is not at or after H;
    - slot j is still valid after steps 1 and 2 and X is older than the store
      that it holds;
    - the other pipe presents a store for slot j in the same cycle that is

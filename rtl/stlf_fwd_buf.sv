@@ -106,7 +106,7 @@ module stlf_fwd_buf
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       drop[p] = (cap_flush_valid && at_or_after(cap_sqidx[p], cap_flush_sqidx)) ||
-                younger(cap_head, cap_sqidx[p]);
+                !at_or_after(cap_sqidx[p], cap_head);
       cap_offset[p] = lowest_byte(cap_mask[p]);
       for (int j = 0; j < W; j++) begin
         target[p][j] = 1'b0;
@@ -127,7 +127,7 @@ module stlf_fwd_buf
     for (int j = 0; j < W; j++) begin
       kept[j] = slot_valid[j] &&
                 !(cap_flush_valid && at_or_after(slot_sqidx[j], cap_flush_sqidx)) &&
-                !younger(cap_head, slot_sqidx[j]);
+                at_or_after(slot_sqidx[j], cap_head);
 
       // on equal indices pipe 1 wins the slot
       write[0][j] = target[0][j] && !drop[0] &&
