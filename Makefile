@@ -3,6 +3,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/milarite_stlf.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
@@ -12,7 +13,7 @@ all: test
 
 # the test command of the project: lock, design rules, testbench and mutants
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
 
 lock:
 	signoff lock

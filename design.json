@@ -15,25 +15,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "stlf_tb",
-    "files": ["tb/stlf_tb.sv"],
+    "files": [
+      "tb/stlf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=flush",
+      "+test=store_order",
+      "+test=training",
+      "+test=ring_regs",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=random_a",
+      "+test=random_b",
+      "+test=random_c"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/stlf_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_lookup_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

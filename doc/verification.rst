@@ -43,14 +43,15 @@ parameters W and S are constructor arguments, and the generator reads
 Cycle 0 of each clock is the time before its first rising edge. Core inputs of
 cycle i are sampled at the edge that ends it, and the outputs compared in cycle
 i are those loaded at the edge that begins it. Both resets are low from time
-0, the core reset for 10 core cycles and the ring reset for 3 ring cycles, so
-every output is defined from cycle 1 of its clock, and every synchronizer
+0, ``core_rst_n`` for 10 core cycles and ``ring_rst_n`` for 3 ring cycles.
+Because ``core_rst_n`` is registered at the port, the core outputs are defined
+from core cycle 2, and the ring outputs from ring cycle 1. Every synchronizer
 holds a defined value before the ring reset ends.
 
 Where the specification leaves a choice, the model takes the reading below.
-All readings are kept in one class of the model, and the model notes every
-cycle in which a reading changes an output, so that the generator can report
-which runs depend on it.
+All readings are kept in one class of the model. The model notes the cycles in
+which one of the first three readings decides an output, and the generator
+lists them for each run. Only ``random_b`` reaches one, the first.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +63,11 @@ which runs depend on it.
      - The request's tag, so that rule 1 also matches a cleared way
    * - Rule 1 finds the request's tag in two ways of the set
      - The way of the newer write
-   * - A younger store on the other pipe for the same slot is itself dropped
-       by the flush
-     - The older store is still dropped, because the younger one was
-       presented
    * - Fall of the synchronized ready flag
      - The second synchronizer stage reads low at this edge and read high at
        the previous one
-   * - Kind 3 flit addressed to this node
-     - A response, removed
    * - ``REPLAYS`` and protocol errors
      - A protocol error is a verdict with replay and counts in ``REPLAYS``
-   * - Retry bit of an error response
-     - 0
    * - Held kind, address and data after a ring reset
      - Kept. With these clock periods the core side always serves a request
        before the next ring edge, so this cannot be observed
@@ -114,8 +107,8 @@ of the interface in the stimulus.
 Vector files
 ------------
 
-Each run has three files, written as one hexadecimal word per line after two
-comment lines that name the generator and its command.
+Each run has three files, written as one hexadecimal word per line after
+comment lines that name the generator and the command that makes them.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +131,8 @@ comment lines that name the generator and its command.
        output flit
 
 A match vector is stored as up to eight pairs of a slot and a byte mask, which
-the testbench expands to 8W bits. Leading zeros are not written. The nine runs
-take 3.4 MB.
+the testbench expands to 8W bits. Leading zeros are not written. The ten runs
+take 3.7 MB.
 
 Testbench
 ---------
@@ -148,17 +141,19 @@ Testbench
 the package's W and S and that ``+period_ns`` is the period they were made
 for, and starts both clocks. It drives the inputs of each clock a quarter
 period after the rising edge and compares the outputs of that domain at three
-quarters, from cycle 1 on. ``scan_en`` and ``scan_in`` are held at 0 and
+quarters, in every cycle that the core word or ring word flags (from core
+cycle 2 and ring cycle 1). ``scan_en`` and ``scan_in`` are held at 0 and
 ``scan_out`` is not compared. Each mismatch prints the cycle, port, expected
 and seen value, and the run stops after 20 mismatches. The last line is
 ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends the run after the
 vectors' duration plus 1 us.
 
 The testbench also checks its own stimulus: store masks are contiguous and not
-0, and no store data is presented for a flushed store after the flush cycle.
-For the second check the core word carries the LSQ tail, from which the
-testbench knows which indices a flush removes and when they are allocated
-again. A breach fails the run through an assertion.
+0, no store data is presented for a flushed store after the flush cycle, and
+every ring reset lasts at least three ring cycles. For the second check the
+core word carries the LSQ tail, from which the testbench knows which indices a
+flush removes and when they are allocated again. A breach fails the run through
+an assertion.
 
 Runs
 ----
@@ -177,18 +172,21 @@ Runs
        and new-PC misses that keep the training queue full, so a training
        write takes place every 8 cycles. Prints the figures below.
    * - ``flush``
-     - 2,206
+     - 2,249
      - Flush and store data in one cycle (either pipe), in consecutive cycles,
        and data for a reallocated index after a flush; two stores for one
-       slot whose younger one is flushed; slot-mates flushed without data and
-       the index coming round again; head scrub timing; the wrap bit of a
-       slot's index; mixed traffic with random flushes.
+       slot whose younger one is flushed; a slot-mate flushed without data and
+       its index allocated again; head scrub timing; a full queue retired in
+       one cycle; the wrap bit of a slot's index; mixed traffic with random
+       flushes.
    * - ``store_order``
-     - 1,901
+     - 2,311
      - Older store data after younger data for the same slot, 1 to 4 cycles
        later and in the same cycle on either pipe, with full and partial
        masks; the younger store replacing the older one; one index on both
-       pipes in one cycle; mixed traffic with data out of order.
+       pipes in one cycle; a pair of stores W apart in every slot, in one
+       cycle and two cycles apart, with the younger one on each pipe; mixed
+       traffic with data out of order.
    * - ``training``
      - 2,837
      - Confidence climbing to a forward threshold of 3; distance 2 retrained
@@ -200,7 +198,7 @@ Runs
        was allocated after its lookup; training disabled; a full, overflowing
        queue.
    * - ``ring_regs``
-     - 5,299
+     - 5,188
      - Error responses during the sweep; every address read and the
        writable ones written with bits outside their fields; enables and
        thresholds changed under traffic; every counter cleared under traffic
@@ -208,7 +206,7 @@ Runs
        retried while an access is open; responses of both kinds addressed to
        this node; a request that arrives with retry set.
    * - ``core_reset``
-     - 3,886
+     - 3,903
      - Core reset alone in mid-traffic, with loads, store data, a match vector
        and a ring request in the first cycle after it; core reset during an
        open ring read, before and after the core side served it; ring
@@ -216,21 +214,31 @@ Runs
        reset after a load, with match vectors on both sides; a store written
        before a reset not forwarded after it.
    * - ``ring_reset``
-     - 1,975
+     - 1,981
      - Ring reset alone in mid-traffic with a request in the first ring cycle
        after it; during the core side's half of a write and while a response
-       waits; with ``ack`` still high, so that the first request is retried;
-       a long reset under traffic.
+       waits; after the core side served a read, with requests in the first
+       ring cycle after it; a long reset under traffic.
    * - ``random_a``
-     - 4,370
-     - Random load program, data delays and order, flushes, load tails behind
-       the queue tail, protocol errors, ring accesses and passing flits.
+     - 5,000
+     - Dense load programs: four tags in each of four sets, sources in every
+       way, on both pipes in turn, doublewords written by up to three stores,
+       and an odd number of stores per pass so that every slot is predicted.
+       Calm passes alternate with disturbed ones (data delays and order,
+       late data, flushes, load tails behind the queue tail, protocol errors,
+       random enables and thresholds), and a new program is learned after
+       each disturbance.
    * - ``random_b``
-     - 5,672
-     - As ``random_a`` with another seed, with core and ring resets at random
+     - 4,353
+     - A random load program with new-PC misses that keep the training queue
+       busy, the same disturbances, and core and ring resets at random
        points.
+   * - ``random_c``
+     - 4,736
+     - As ``random_a`` with another seed, with a core or ring reset after
+       every disturbance.
 
-All runs together are 31,411 core cycles and take about 2 s in Verilator at
+All runs together are 35,823 core cycles and take about 2 s in Verilator at
 RTL.
 
 Workload figures
