@@ -132,7 +132,7 @@ comment lines that name the generator and the command that makes them.
 
 A match vector is stored as up to eight pairs of a slot and a byte mask, which
 the testbench expands to 8W bits. Leading zeros are not written. The ten runs
-take 3.7 MB.
+take 3.8 MB.
 
 Testbench
 ---------
@@ -172,21 +172,25 @@ Runs
        and new-PC misses that keep the training queue full, so a training
        write takes place every 8 cycles. Prints the figures below.
    * - ``flush``
-     - 2,249
+     - 2,395
      - Flush and store data in one cycle (either pipe), in consecutive cycles,
        and data for a reallocated index after a flush; two stores for one
-       slot whose younger one is flushed; a slot-mate flushed without data and
-       its index allocated again; head scrub timing; a full queue retired in
-       one cycle; the wrap bit of a slot's index; mixed traffic with random
-       flushes.
+       slot whose younger one is flushed, also in every slot with the younger
+       one on each pipe and loads naming either store; a slot-mate flushed
+       without data and its index allocated again; head scrub timing; a full
+       queue retired in one cycle; the wrap bit of a slot's index; mixed
+       traffic with random flushes.
    * - ``store_order``
-     - 2,311
+     - 2,768
      - Older store data after younger data for the same slot, 1 to 4 cycles
        later and in the same cycle on either pipe, with full and partial
        masks; the younger store replacing the older one; one index on both
        pipes in one cycle; a pair of stores W apart in every slot, in one
-       cycle and two cycles apart, with the younger one on each pipe; mixed
-       traffic with data out of order.
+       cycle and two cycles apart, with the younger one on each pipe; in
+       every slot and for both wrap values, an older store with the younger
+       one's wrap bit and an index below W whose data comes 1 to 3 cycles
+       after the younger one's on either pipe, with loads naming each store;
+       mixed traffic with data out of order.
    * - ``training``
      - 2,837
      - Confidence climbing to a forward threshold of 3; distance 2 retrained
@@ -238,8 +242,16 @@ Runs
      - As ``random_a`` with another seed, with a core or ring reset after
        every disturbance.
 
-All runs together are 35,823 core cycles and take about 2 s in Verilator at
+All runs together are 36,426 core cycles and take about 2 s in Verilator at
 RTL.
+
+Of the mutants drawn by the sign-off check, the vectors leave one alive, and it
+is equivalent. Bit 1 of the index register of slot 19 stuck at 1
+(``u_fwd_buf.g_slot[19].sqidx[1]``) changes nothing, because in functional mode
+(``scan_en`` at 0) a slot register is loaded only with the index of a store
+that targets the slot. For slot 19 these are 19 and 51 at W = 32 and S = 64,
+and both have bit 1 set. The register is not read while the slot is invalid,
+and the read ports use only its wrap bit and idx / W.
 
 Workload figures
 ----------------
