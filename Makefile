@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock signoff-function ci clean
+.PHONY: all test lock ci clean shape-check vt-check
 
 all: test
 
@@ -23,3 +23,13 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# withdrawn SRAM shapes: the synthesized netlist passes and the kept bad netlist fails
+shape-check: synth
+	python3 scripts/shape_list.py --list build/flow/shapes/allowed.txt $(FLOW_RESULTS)/1_2_yosys.v
+	! python3 scripts/shape_list.py --list build/flow/shapes/allowed_bad_case.txt tests/cases/withdrawn_shape.v
+
+# SLVT share of the synthesized netlist, and the kept bad netlist fails
+vt-check: synth
+	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
+	! python3 scripts/vt_share.py tests/cases/slvt_heavy.v

@@ -1,0 +1,70 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = milarite_stlf
+export DESIGN_NICKNAME = milarite_stlf
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/stlf_pkg.sv \
+                       $(filter-out %/stlf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# libraries: LVT gives the flops and clock buffers, SLVT the fast logic. The RTL's
+# clock gate and the ports' driver are RVT cells, whose views are loaded for
+# them alone, since DONT_USE_CELLS bars RVT from mapping and repair.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+SRAM_LIB = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef \
+                         $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) \
+                         $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ADDITIONAL_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                      $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# floorplan: outline, macro row, keep-outs and pins come from flow/floorplan.py
+FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/flow/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# rows stop 5 um from each macro side, so the 10 um channels and the row ends
+# get none, and no short row is left without a tap
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+
+# clock tree, of BUFx12 on wires estimated as M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -1,0 +1,20 @@
+// one predictor copy on the withdrawn 256x256 shape, as in the old bank map
+module withdrawn_shape (
+  input  wire         clk,
+  input  wire         ce,
+  input  wire         we,
+  input  wire [7:0]   addr,
+  input  wire [255:0] wdata,
+  output wire [255:0] rdata
+);
+
+  fakeram7_256x256 u_table (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
