@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check
+.PHONY: all test lock ci clean shape-check vt-check picture
 
 all: test
 
@@ -33,3 +33,11 @@ shape-check: synth
 vt-check: synth
 	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
 	! python3 scripts/vt_share.py tests/cases/slvt_heavy.v
+
+# the layout picture of the README, drawn from the placed database
+PYTHON_EXE ?= python3
+picture: place
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=build/picture/boxes.txt \
+	  openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
+	$(PYTHON_EXE) scripts/layout_picture.py --boxes build/picture/boxes.txt --png runs/placed.png --width 640

@@ -26,9 +26,9 @@ the testbench runs in *Verification*.
      - The flush is captured with the store data of its cycle and drops every
        write of that stage at or after its index. The LSQ sends no data for a
        flushed store after the flush cycle.
-     - Message model. Directed tests with flush and store data in one cycle
-       and in consecutive cycles. Testbench check of the LSQ rule on its
-       stimulus.
+     - ``messages_store.m``. Bench run ``flush`` (flush and data in one
+       cycle and in consecutive cycles). The testbench's assertion of the LSQ
+       rule on its own stimulus.
    * - R2
      - high
      - The kit's model of ``fakeram_256x64`` ORs a write into the old word. A
@@ -38,8 +38,8 @@ the testbench runs in *Verification*.
      - The project's own model of the macro overwrites. It is named as the
        macro's model in the sign-off configuration and used in every
        simulation. ``ce_in`` is asserted only for a lookup or a write.
-     - Test that overwrites an entry with one that clears bits. Four-state
-       Icarus run after reset.
+     - Bench run ``training`` (distance 2 retrained to 1). The four-state
+       Icarus run is not written yet.
    * - R3
      - high
      - A ring read is half-way through the handshake when a core reset is
@@ -52,9 +52,8 @@ the testbench runs in *Verification*.
        After a core reset the core side waits to see the request low. The
        response register is not reset. A request that meets an open access is
        passed on with its retry bit set.
-     - Testbench runs of a core reset alone during a ring read, a ring reset
-       alone during a core-side access, and a ring access in the first cycle
-       after each reset. Crossing check in sign-off.
+     - Bench runs ``core_reset`` and ``ring_reset``. The sign-off crossing
+       check has not run yet.
    * - R4
      - high
      - The data of store 13 arrives four cycles after that of store 45, which
@@ -65,8 +64,9 @@ the testbench runs in *Verification*.
      - An age guard on every write, so the younger store is kept. The
        ``st_head`` input scrubs every slot older than the queue head in every
        cycle.
-     - Directed tests of out-of-order store data and of a flush of slot-mates
-       followed by reuse of the index. Message model.
+     - Bench runs ``store_order`` and ``flush`` (slot-mates flushed
+       without data, then the index reused; a full queue retired in one
+       cycle). ``messages_store.m``, which also found the head jump of S.
    * - R5
      - medium
      - A hot load in a loop misses on pipe 0 six cycles running. All six
@@ -77,7 +77,8 @@ the testbench runs in *Verification*.
        matches a newer write becomes an update of that way, and the victim
        skips ways written since the lookup. On a double hit the lowest way
        wins.
-     - Pipeline model. Directed test of a looping load that misses.
+     - ``pipeline.m``. Bench run ``training`` (one PC looping on both
+       pipes and missing).
    * - R6
      - medium
      - A core reset of one cycle just after a load is accepted. No forwarded
@@ -87,8 +88,8 @@ the testbench runs in *Verification*.
        and a protocol error when no load is tracked. A core reset cancels
        every load in flight. The reset values of CONTROL and THRESHOLD are
        specified.
-     - Testbench run of a core reset in mid-traffic with match vectors
-       before and after it.
+     - Bench run ``core_reset`` (a one-cycle reset after a load, match
+       vectors on both sides). ``messages_load.m``.
    * - R7
      - medium
      - With the store queue tied to 2W, a window of 24 or 48 resizes the
@@ -98,7 +99,8 @@ the testbench runs in *Verification*.
      - ``SQ_ENTRIES`` is the LSQ's own parameter (64) and W must divide it,
        checked at elaboration. A W other than 32 pairs with the smallest
        multiple of W of at least 64 and is recorded as an interface change.
-     - Elaboration check. Testbench run at the chosen W.
+     - Elaboration check in ``milarite_stlf``. Every bench run at W = 32,
+       S = 64.
    * - R8
      - high
      - The macro row with 15 um channels is 193.8 um long. At the estimated
@@ -108,8 +110,8 @@ the testbench runs in *Verification*.
      - Channels of 10 um that are routing only, a row of 173.8 um, a centre
        gap of at least 16 um and ends of at least 5 um, so the core is at
        least 200 um wide. The cell-area estimate was corrected.
-     - Floorplan check in CI, which holds the width from RTL freeze. Tap
-       check of the sign-off placement.
+     - ``make floorplan-check`` in CI (core 213.84 um wide in run
+       ``trial_2``). Tap check of ``signoff run --early`` in CI.
    * - R9
      - high
      - L3 with tail minus distance, the slot decode, the select fanout, the
@@ -120,12 +122,13 @@ the testbench runs in *Verification*.
        in parallel with the tag compare. The checks of L3 run beside the
        data. Store data is captured at the west edge and written one cycle
        later.
-     - Stage estimates in *Specification*, section Timing budgets. Placed
-       timing at SS of the trial netlist.
+     - Stage estimates in *Specification*, section Timing budgets. Run
+       ``trial_2``: placed WNS +144.8 ps at SS.
    * - R10
      - medium
      - The LSQ group has 16W + 50 pins, 818 at W = 48. That is more than one
        layer can hold on the 66 um of east edge that the macro row left free.
      - The macro row is kept off the east edge, and east and west pins use
        both M4 and M6.
-     - Pin-side check of the floorplan check. Placement run at the chosen W.
+     - Pin sides and order in ``make floorplan-check``. Run ``trial_2`` at
+       W = 32 (562 LSQ pins).

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. WNS, TNS and hold
+are at the stage reached, at the slow corner for setup and the fast corner for
+hold, from the flow's own timer with estimated parasitics unless the row says
+otherwise. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - ``trial_1``
+     - before ``8f2fa94``, uncommitted
+     - detailed placement
+     - 51,007
+     - -55.5
+     - not kept
+     - not kept
+     - -
+     - -
+     - 6,480 (estimate from synthesis)
+     - ``trial_1_reset_path.rst``
+   * - ``trial_2``
+     - ``56dafff``
+     - detailed placement
+     - 50,307
+     - +144.8
+     - 0
+     - -9.6
+     - -
+     - -
+     - 6,482.9
+     - ``trial_2_placement.rst``
+   * - ``trial_2_cts``
+     - ``56dafff``
+     - clock tree, timing repair
+     - 50,307 + 7,170 hold buffers
+     - +1.3
+     - 0
+     - -4.4
+     - -
+     - -
+     - +4.2%
+     - ``trial_2_placement.rst``
+   * - ``function``
+     - ``a7d0880``
+     - sign-off: lock, design, bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``function_signoff.rst``

@@ -1,0 +1,82 @@
+# Milarite-STLF
+
+Milarite-STLF is the store-to-load forwarding predictor and byte-merge datapath
+of a server core. For every load it predicts which of the 32 youngest stores
+supply its bytes, forwards their data four cycles after the load issues, and
+three cycles after the LSQ's match vector arrives it confirms the prediction or
+sends the load to replay and trains the predictor. It is one flat block on the
+ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
+`fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
+way).
+
+![Placed layout](runs/placed.png)
+
+*Placed layout (run `trial_2`, drawn by `make picture`): the eight SRAMs in mirrored pairs on the south
+edge, with routing channels (hatched) between the pin sides, and the standard
+cells above them.*
+
+## Status
+
+The RTL, the testbench and the flow through placement are in place. The block
+has not been routed, so it is **not signed off**: timing, layout, power, DRC
+and LVS have not been run by the sign-off command yet. The RTL is not frozen.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Load PC to forwarded data | 4 cycles at most | 4 cycles, cycle-exact | bench, all ten runs |
+| Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, all ten runs |
+| Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
+| Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
+| Setup at SS, 5% OCV, placed | WNS at least -59 ps (placement target) | +144.8 ps, TNS 0 | `trial_2` |
+| Setup and hold at SS and FF, routed | 0 ps | not run | |
+| SLVT share | at most 35% | 14.9% synthesized, 9.5% placed | `trial_2` |
+| Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.2% placed | `trial_2` |
+| Core width | at least 200 um | 213.84 um | `trial_2` |
+| Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
+| Static IR drop | 3% per rail | not run | |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` |
+
+The bench and mutant figures come from `make test` at commit `a7d0880` and
+later; the placement figures from run `trial_2`, whose record is in
+`runs/trial_2_placement.rst`. The block is flat, so there is no timing across
+a hierarchy to add.
+
+Open items:
+
+- Clock tree, routing, GDS and the full sign-off run in both modes.
+- Coverage is measured by the sign-off command only from RTL freeze on.
+- The four-state Icarus run and the scan-shift simulation are not written yet.
+
+## Building
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and
+Python 3. `make model` also needs rumur from Debian's packages.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test command: `signoff run --only lock,design,bench,mutants` |
+| `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model |
+| `make model` | The Murphi protocol models (outside CI) |
+| `make synth`, `make floorplan`, `make place` | The flow, each stage saved under `build/flow` |
+| `make ci-place`, `make early`, `make floorplan-check` | CI's checks of the placed design |
+| `make shape-check`, `make vt-check` | Withdrawn SRAM shapes and the SLVT share |
+| `bash .ci/run` | Everything that CI runs |
+
+Stages are keyed by the content of their inputs, so a fresh checkout rebuilds
+only what changed.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Testbench, vector generator, vectors, the SRAM's own model |
+| `model/` | Reference model in Python, Murphi protocol models |
+| `flow/` | Constraints by mode, ORFS configuration, Tcl hooks, floorplan generator |
+| `scripts/` | Shape list, SLVT share, floorplan check, layout picture |
+| `signoff/` | Sign-off configuration and the specification's limits |
+| `doc/` | Specification, interface, bank map, review, integration notes, verification |
+| `runs/` | Table of runs and a record of each run that decided something |
+| `tests/cases/` | Bad inputs that the project's own checks must reject |
