@@ -97,9 +97,11 @@ replay.
   elaboration, and every live store must be within S positions of the tail.
   At W = 32, S is 64 and a store-queue index is 7 bits.
 
-W is fixed at RTL freeze from the synthesis run. If it moves off 32, S becomes
-the smallest multiple of W of at least 64, and the following change for the
-LSQ:
+W is set from the cell count of the first synthesis. At W = 32 the block
+synthesized to 50,307 cells (run ``trial_2``), the nearest to the planned
+50,000 of the allowed windows, so W stays at 32 and S at 64, and no port
+changes for the LSQ. Had W moved off 32, S would become the smallest multiple
+of W of at least 64, with the following change for the LSQ:
 
 .. list-table::
    :header-rows: 1
