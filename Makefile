@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture
+.PHONY: all test lock ci clean shape-check vt-check picture views signoff
 
 all: test
 
@@ -41,3 +41,26 @@ picture: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=build/picture/boxes.txt \
 	  openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py --boxes build/picture/boxes.txt --png runs/placed.png --width 640
+
+# hand-off views: abstract, netlist and pin order, then Liberty one corner to a session
+VIEWS_DIR := $(abspath build/views)
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT)/milarite_stlf/parasitics)
+views:
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  VIEWS_KIND=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_wc CORNERS=WC \
+	  VIEWS_KIND=timing VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/slow.spef
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_bc CORNERS=BC \
+	  VIEWS_KIND=timing VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/fast.spef
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS_DIR)/
+	if [ -f $(FLOW_RESULTS)/6_final.gds ]; then cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/milarite_stlf.gds; fi
+
+# the whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks
+signoff: finish
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) views scan-shift xcheck clock-report shape-check vt-check
+	$(MAKE) floorplan-check PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
