@@ -11,9 +11,9 @@ include $(wildcard mk/*.mk)
 
 all: test
 
-# the test command of the project: lock, design rules, testbench and mutants
+# the test command of the project: lock, design rules, testbench, coverage and mutants
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
 
 lock:
 	signoff lock

@@ -29,6 +29,9 @@ and returns the verdict three cycles later. A replay also produces a training
 request. Training writes go to both table copies in the same cycle, at most
 once in eight cycles, so at least 7 of 8 lookup cycles give a prediction.
 
+The RTL is frozen. From the freeze on, a change to it needs a reason from a
+report, a review or a failing test, and the outline below stays fixed.
+
 The forwarding window W (``FWD_ENTRIES``) is 32. Any value from 24 to 48 is
 allowed, and 32 came nearest to the planned 50,000 cells at the first
 synthesis (50,307 cells, run ``trial_2``). The store-queue size S
@@ -412,9 +415,35 @@ The macro row sets a floor of 200 um on the core width (see below). The core
 is the larger of the 54% outline and that floor. The floor binds when the
 placed cell area is below 0.54 x 200 x 100 - 5,618 - 108 = 5,074 um². The
 33,000-cell estimate lies just below it, before repair and hold buffers, so
-the outline is set at RTL freeze from the synthesized, scan-inserted area with
-the buffers of the trial placement. The floorplan check holds the width and the
-utilization from then on.
+the outline is set at RTL freeze from the synthesized, scan-inserted area. The
+floorplan check holds the width and the utilization from then on.
+
+**Outline at RTL freeze.** The synthesis of run ``trial_2`` gave 6,476.5 um² of
+standard cells with every flop counted as its scan twin (5,998 flops), and the
+macros take 5,617.9 um². At 54% the core needs (6,476.5 + 5,617.9) / 0.54 =
+22,397 um². A 2:1 die with a 2.16 um margin on each side, and a core height of
+a whole number of 0.27 um rows, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Box
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 213.84 um
+     - 104.76 um
+     - 22,402 um²
+   * - Die
+     - 218.16 um
+     - 109.08 um
+     - 23,797 um²
+
+The core is wider than the 200 um floor, and the utilization is 54.0%. The
+floorplan generator applies these figures as fixed numbers from the freeze
+on, and reports the utilization of each new netlist against them.
 
 Macro row
 ~~~~~~~~~

@@ -15,6 +15,10 @@ MARGIN = 2.16
 SITE_X = 0.054
 ROW_Y = 0.27
 
+# The outline is frozen with the RTL: it comes from the scan-inserted cell area of
+# the synthesis at RTL freeze, not from each new netlist.
+FROZEN_CELL_AREA = 6476.523
+
 # macro row
 MACRO = "fakeram_256x64"
 PIPES = 2
@@ -182,7 +186,7 @@ def main():
         sys.exit(f"floorplan: expected {PIPES * WAYS} {MACRO}, found {len(macros)} macros {others}")
     width, height = sizes[MACRO]
     macro_area = len(macros) * width * height
-    die, core = outline(cell_area, macro_area)
+    die, core = outline(FROZEN_CELL_AREA, macro_area)
     slots, channels, ends, gap, end_gap, centre_gap = macro_row(core, width, height)
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])

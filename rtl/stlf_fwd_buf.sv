@@ -105,15 +105,23 @@ module stlf_fwd_buf
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      logic [SQ_BITS-1:0] sqidx;
+      logic [W-1:0]       slots;
+
       drop[p] = (cap_flush_valid && at_or_after(cap_sqidx[p], cap_flush_sqidx)) ||
                 !at_or_after(cap_sqidx[p], cap_head);
       cap_offset[p] = lowest_byte(cap_mask[p]);
+
+      // Icarus takes no select after a variable index into an outer dimension, so the pipe's
+      // index is copied out and its targets built whole
+      sqidx = cap_sqidx[p];
       for (int j = 0; j < W; j++) begin
-        target[p][j] = 1'b0;
+        slots[j] = 1'b0;
         for (int k = 0; k < QUOTIENTS; k++)
-          target[p][j] |= 32'(cap_sqidx[p][IDX_BITS-1:0]) == j + k * W;
-        target[p][j] &= cap_valid[p];
+          slots[j] |= 32'(sqidx[IDX_BITS-1:0]) == j + k * W;
+        slots[j] &= cap_valid[p];
       end
+      target[p] = slots;
     end
     first_younger = younger(cap_sqidx[0], cap_sqidx[1]);
   end

@@ -147,8 +147,15 @@ module stlf_merge
     merged_slot = '0;
     for (int b = 0; b < 8; b++)
       for (int s = 0; s < SOURCES; s++) begin
-        merged_data[8*b +: 8] |= rotated[s][8*b +: 8] & {8{wins[s][b]}};
-        merged_slot[b] |= source_slot[s] & {SLOT_BITS{wins[s][b]}};
+        logic [63:0] data;
+        logic [7:0]  win;
+
+        // Icarus takes no select after a variable index into an outer dimension, so the source
+        // is copied out first
+        data = rotated[s];
+        win = wins[s];
+        merged_data[8*b +: 8] |= data[8*b +: 8] & {8{win[b]}};
+        merged_slot[b] |= source_slot[s] & {SLOT_BITS{win[b]}};
       end
   end
 

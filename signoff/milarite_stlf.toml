@@ -1,5 +1,6 @@
 include = "signoff/milarite_stlf.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 stage = "6_final"

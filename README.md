@@ -17,9 +17,13 @@ cells above them.*
 
 ## Status
 
-The RTL, the testbench and the flow through placement are in place. The block
-has not been routed, so it is **not signed off**: timing, layout, power, DRC
-and LVS have not been run by the sign-off command yet. The RTL is not frozen.
+The RTL is frozen (commit "Freeze the RTL and the outline"): from then on, an RTL change needs a
+reason from a report, a review or a failing test. The outline was derived at
+the freeze and is fixed in the floorplan generator (see *Specification*,
+section Floorplan). The testbench, the flow through placement and CI pass. The
+block has not been routed to the end, so it is **not signed off**: timing on
+extracted parasitics, layout, power, IR drop, DRC and LVS have not been run by
+the sign-off command yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,22 +34,30 @@ and LVS have not been run by the sign-off command yet. The RTL is not frozen.
 | Setup at SS, 5% OCV, placed | WNS at least -59 ps (placement target) | +144.8 ps, TNS 0 | `trial_2` |
 | Setup and hold at SS and FF, routed | 0 ps | not run | |
 | SLVT share | at most 35% | 14.9% synthesized, 9.5% placed | `trial_2` |
-| Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.2% placed | `trial_2` |
-| Core width | at least 200 um | 213.84 um | `trial_2` |
+| Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.0% | `trial_2`, frozen |
+| Core width | at least 200 um | 213.84 um | `trial_2`, frozen |
 | Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
 | Static IR drop | 3% per rail | not run | |
+| Line and branch coverage | 90% | 100%, 100% | `make test` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` |
+| Scan shift, 17 chains | every chain | 5,998 flops, 0 mismatches | `make scan-shift` on `trial_2` |
+| No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
-The bench and mutant figures come from `make test` at commit `a7d0880` and
-later; the placement figures from run `trial_2`, whose record is in
-`runs/trial_2_placement.rst`. The block is flat, so there is no timing across
-a hierarchy to add.
+The bench, coverage and mutant figures come from `make test` at commit
+`a7d0880` and later; the placement figures from run `trial_2`, whose record is
+in `runs/trial_2_placement.rst`. The scan-shift simulation ran on the placed
+netlist of `trial_2`; the four-state run on the frozen RTL. The block is flat,
+so there is no timing across a hierarchy to add.
 
 Open items:
 
-- Clock tree, routing, GDS and the full sign-off run in both modes.
-- Coverage is measured by the sign-off command only from RTL freeze on.
-- The four-state Icarus run and the scan-shift simulation are not written yet.
+- Detailed routing, GDS and the full sign-off run in both modes.
+- Hand-off views (`make views`) have been written from the placed database
+  only, as a test of the script.
+- The four-state run in Icarus takes the else branch of an `if` on an unknown
+  condition, so a lost reset behind such an `if` can pass it (seen with the
+  ring node's `waiting` flag). The mutant check's lost-reset mutants cover
+  that case in the testbench.
 
 ## Building
 
@@ -56,12 +68,14 @@ Python 3. `make model` also needs rumur from Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run --only lock,design,bench,mutants` |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` |
 | `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow, each stage saved under `build/flow` |
 | `make ci-place`, `make early`, `make floorplan-check` | CI's checks of the placed design |
 | `make shape-check`, `make vt-check` | Withdrawn SRAM shapes and the SLVT share |
+| `make scan-shift`, `make xcheck` | Scan shift through every chain of the netlist; four-state run of the RTL |
+| `make views`, `make signoff` | Hand-off views; the whole sign-off from a clean checkout (hours, outside CI) |
 | `bash .ci/run` | Everything that CI runs |
 
 Stages are keyed by the content of their inputs, so a fresh checkout rebuilds
