@@ -53,6 +53,17 @@ otherwise. A dash means that the stage was not reached.
      - -
      - +4.2%
      - ``trial_2_placement.rst``
+   * - ``freeze_ci``
+     - ``07a7302``
+     - global placement (CI on a clean clone)
+     - 50,716
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,511.8 (synthesis, scan flops counted)
+     - ``freeze_ci.rst``
    * - ``function``
      - ``a7d0880``
      - sign-off: lock, design, bench, mutants
