@@ -66,5 +66,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The tree clocks each slot's gate ahead of the registers by the delay of the
+# gate and its branch, which the gate's enable check loses. Repair aims for
+# 20 ps more so that the routed wires do not take the check below zero.
+export SETUP_SLACK_MARGIN = 20
+
+# global route
+
+# detailed route
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/post_final_report.tcl

@@ -21,23 +21,45 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stages are keyed by the content of their inputs, not by dates, because the
 # checkout is laid anew each session. Each key folds in the one before it.
+COMMA := ,
 content_key = $(shell (printf '%s\n' $(1); cat $(1); printf '%s\n' '$(2)') | sha256sum | cut -c1-16)
+text_key = $(shell printf '%s\n' '$(1)' | sha256sum | cut -c1-16)
 FLOW_TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(FLOW_HOME)
 
+# The settings of config.mk are keyed by stage, from one heading to the next,
+# so that a routing setting leaves the placed database valid.
+CONFIG_FILE := $(PROJECT_DIR)/flow/config.mk
+config_key = $(shell sed -n '$(1)' $(CONFIG_FILE) | sha256sum | cut -c1-16)
+EARLY_CONFIG_KEY := $(call config_key,/^# clock tree/q;p)
+CTS_CONFIG_KEY := $(call config_key,/^# clock tree/$(COMMA)/^# global route/p)
+GLOBAL_ROUTE_CONFIG_KEY := $(call config_key,/^# global route/$(COMMA)/^# detailed route/p)
+ROUTE_CONFIG_KEY := $(call config_key,/^# detailed route/$(COMMA)/^# final report/p)
+FINISH_CONFIG_KEY := $(call config_key,/^# final report/$(COMMA)$$p)
+
 RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-SYNTH_KEY := $(call content_key,$(RTL_FILES) $(PROJECT_DIR)/flow/config.mk \
-  $(PROJECT_DIR)/flow/constraints/func.sdc $(PROJECT_DIR)/scripts/shape_list.py,$(DONT_USE) $(FLOW_TOOLS))
+SYNTH_KEY := $(call content_key,$(RTL_FILES) \
+  $(PROJECT_DIR)/flow/constraints/func.sdc $(PROJECT_DIR)/scripts/shape_list.py,$(EARLY_CONFIG_KEY) $(DONT_USE) $(FLOW_TOOLS))
 FLOORPLAN_KEY := $(call content_key,$(PROJECT_DIR)/flow/floorplan.py \
   $(PROJECT_DIR)/flow/scripts/floorplan_lib.tcl $(PROJECT_DIR)/flow/scripts/scan_swap.tcl \
   $(PROJECT_DIR)/flow/scripts/pdn.tcl,$(SYNTH_KEY))
 GLOBAL_PLACE_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/scan_stitch.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/connect_supplies.tcl,$(GLOBAL_PLACE_KEY))
+CTS_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_cts.tcl \
+  $(PROJECT_DIR)/flow/scripts/post_cts.tcl,$(CTS_CONFIG_KEY) $(PLACE_KEY))
+GLOBAL_ROUTE_KEY := $(call text_key,$(GLOBAL_ROUTE_CONFIG_KEY) $(CTS_KEY))
+ROUTE_KEY := $(call text_key,$(ROUTE_CONFIG_KEY) $(GLOBAL_ROUTE_KEY))
+FINISH_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_final_report.tcl \
+  $(PROJECT_DIR)/flow/scripts/post_final_report.tcl,$(FINISH_CONFIG_KEY) $(ROUTE_KEY))
 
-.PHONY: synth floorplan place ci-place early floorplan-check flow-report
+.PHONY: synth floorplan place ci-place early floorplan-check flow-report cts global-route route finish clock-report
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+global-route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+finish: $(STAMPS)/finish-$(FINISH_KEY)
 
 # synthesis, failing on any withdrawn SRAM shape
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -90,3 +112,38 @@ floorplan-check: $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 flow-report: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/flow_report.tcl RUN_LOG_NAME_STEM=flow_report \
 	  REPORT_ODB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc
+
+# clock tree and its repair, with the port budgets set again on the built tree
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	@rm -f $(STAMPS)/cts-*
+	$(ORFS) do-cts
+	touch $@
+
+# global route, with its repair on the routes' parasitics; judge its congestion
+# report and timing before the detailed route
+$(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	@rm -f $(STAMPS)/global_route-*
+	$(ORFS) do-grt
+	touch $@
+
+# detailed route, antenna repair and filler cells
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+	@rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# metal fill, the final report on extracted parasitics, and the GDS
+$(STAMPS)/finish-$(FINISH_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	@rm -f $(STAMPS)/finish-*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+# insertion delay and skew of each clock at both corners, on the latest
+# database: the final one with its extracted parasitics, else an estimate
+CLOCK_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/6_final.odb))
+CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_ODB)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
+
+clock-report: cts
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF)
