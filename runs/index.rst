@@ -53,6 +53,17 @@ otherwise. A dash means that the stage was not reached.
      - -
      - +4.2%
      - ``trial_2_placement.rst``
+   * - ``trial_3``
+     - ``4e16797``
+     - global route; detailed route stopped in its second pass
+     - 58,093 + 237
+     - +23.4
+     - 0
+     - +10.0
+     - 0
+     - 30,695 after the first pass
+     - 7,230.6
+     - ``trial_3_route.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)
