@@ -17,13 +17,13 @@ cells above them.*
 
 ## Status
 
-The RTL is frozen (commit "Freeze the RTL and the outline"): from then on, an RTL change needs a
-reason from a report, a review or a failing test. The outline was derived at
-the freeze and is fixed in the floorplan generator (see *Specification*,
-section Floorplan). The testbench, the flow through placement and CI pass. The
-block has not been routed to the end, so it is **not signed off**: timing on
-extracted parasitics, layout, power, IR drop, DRC and LVS have not been run by
-the sign-off command yet.
+The RTL is frozen (commit "Freeze the RTL and the outline"), so an RTL change
+now needs a reason from a report, a review or a failing test. The outline was
+derived at the freeze and is fixed in the floorplan generator (see
+*Specification*, section Floorplan). The testbench, the flow through placement
+and CI pass. The block has been taken through global routing but not routed to
+the end, so it is **not signed off**: timing on extracted parasitics, layout,
+power, IR drop, DRC and LVS have not been run by the sign-off command yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +32,9 @@ the sign-off command yet.
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
 | Setup at SS, 5% OCV, placed | WNS at least -59 ps (placement target) | +144.8 ps, TNS 0 | `trial_2` |
-| Setup and hold at SS and FF, routed | 0 ps | not run | |
+| Setup and hold at global route, estimated wires | 0 ps | setup +23.4 ps, hold +10.0 ps | `trial_3` |
+| Setup and hold at SS and FF, routed and extracted | 0 ps | not run: detailed routing not finished | `trial_3` |
+| Port registers against the mean clock arrival | within 30 ps | -4 to +22 ps at SS, -4 to +17 ps at FF (global route) | `trial_3`, `make clock-report` |
 | SLVT share | at most 35% | 14.9% synthesized, 9.5% placed | `trial_2` |
 | Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.0% | `trial_2`, frozen |
 | Core width | at least 200 um | 213.84 um | `trial_2`, frozen |
@@ -44,14 +46,18 @@ the sign-off command yet.
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
 The bench, coverage and mutant figures come from `make test` at commit
-`a7d0880` and later; the placement figures from run `trial_2`, whose record is
+`07a7302` (run `freeze_ci`); the placement figures from run `trial_2`, whose record is
 in `runs/trial_2_placement.rst`. The scan-shift simulation ran on the placed
 netlist of `trial_2`; the four-state run on the frozen RTL. The block is flat,
 so there is no timing across a hierarchy to add.
 
 Open items:
 
-- Detailed routing, GDS and the full sign-off run in both modes.
+- Detailed routing: the first pass left 30,695 markers on M2 and took 45
+  minutes (`runs/trial_3_route.rst`), so there is no GDS yet and the full
+  sign-off run in both modes has not been made.
+- 7,170 hold buffers after the clock tree, mostly behind input ports and on
+  scan-in paths.
 - Hand-off views (`make views`) have been written from the placed database
   only, as a test of the script.
 - The four-state run in Icarus takes the else branch of an `if` on an unknown
