@@ -50,7 +50,7 @@ ports (minimum delay 0 against the mean clock arrival) and on scan-in paths.
 Setup then had +1.3 ps, at the enable of a clock gate, because the tree put
 the 32 gates on their own branch near the root; hold had -4.4 ps on a scan-in
 path. These figures use estimated parasitics and are the starting point of the
-routing milestone, not a result.
+routing work, not a result.
 
 Not run: global and detailed routing, extraction, the sign-off timing, power
 and IR drop.
