@@ -21,16 +21,22 @@ foreach line [split $text "\n"] {
   }
 }
 
+# the instance that drives a net, or "" for a port
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return $driver
+}
+
 # whether a register's clock passes a clock gate, through buffers and inverters
 proc behind_clock_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return 0
     }
@@ -49,12 +55,7 @@ proc behind_clock_gate {inst} {
 # the register that drives a net through buffers and inverters
 proc launching_register {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
