@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/milarite_stlf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/milarite_stlf/base/$stage.odb"
-gds = "build/flow/results/asap7/milarite_stlf/base/6_final.gds"
+synth = "build/flow/results/asap7/milarite_stlf/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/milarite_stlf/$variant/$stage.odb"
+gds = "build/flow/results/asap7/milarite_stlf/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

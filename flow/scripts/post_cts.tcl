@@ -28,6 +28,7 @@ foreach entry $::sram_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] delay_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
