@@ -62,5 +62,6 @@ views:
 # the whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks
 signoff: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) views scan-shift xcheck clock-report shape-check vt-check
+	$(MAKE) views scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) xcheck clock-report shape-check vt-check
 	$(MAKE) floorplan-check PLACED_ODB=$(FLOW_RESULTS)/6_final.odb

@@ -72,7 +72,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/delay_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # detailed route
 
