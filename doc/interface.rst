@@ -485,10 +485,10 @@ Ring node
 ---------
 
 The ring node takes flits on ``ring_in_*`` and sends flits on ``ring_out_*``,
-one per ring cycle, with one cycle of latency. Flits for other nodes pass
-through unchanged. A read or write request addressed to this node opens an
-access to a register on the core side, and the response is sent later in a free
-output slot.
+at most one of each per ring cycle. Flits for other nodes pass through
+unchanged and in order. A read or write request addressed to this node opens an
+access to a register on the core side, and the response is sent into the ring
+at the edge after the access completes, ahead of any other flit.
 
 .. list-table:: Flit, 48 bits
    :header-rows: 1
@@ -619,12 +619,30 @@ from registers.
      -
      - None
 
-Where the table gives "None" and a response is waiting, the response leaves in
-that slot instead. An access is *open* while ``req`` is high, a response is
-waiting or the synchronized ``ack`` is high. The response is kind 2, retry 0,
-dest = the request's src, src = id, the request's addr, and data equal to the
-register's value for a read and 0 for a write. A response waits from the edge
-that loads it, so it can leave at the next edge at the earliest.
+The flit that the table gives leaves at the same edge unless a flit is
+waiting. An access is *open* while ``req`` is high or the synchronized ``ack``
+is high. The response is kind 2, retry 0, dest = the request's src, src = id,
+the request's addr, and data equal to the register's value for a read and 0
+for a write.
+
+**Waiting flit.** The ring side holds at most one waiting flit. At an edge where
+a flit is waiting, the waiting flit leaves and the flit that the table gives, if
+any, becomes the waiting flit in its place. A response is loaded as the waiting
+flit at the edge that completes or abandons its access, so it leaves at the
+next edge whatever arrives. The flits behind it are held back by one ring cycle
+until an edge at which the table gives none (an idle cycle, a request taken or
+a response removed). Requests are taken only at such edges, so no flit is
+waiting when an access completes or is abandoned. At the edge after a response
+is loaded the synchronized ``ack`` is still high or the synchronized ready flag
+is low, so no request is taken while a response waits. A ring reset discards
+the waiting flit, whether it is a response or a flit for another node.
+
+A flit for another node that arrives in ring cycle c appears on ``ring_out_*``
+in ring cycle c+1, or in c+2 if a flit was waiting at the edge that ends cycle
+c. With the clock periods of the port table, a request for this node that
+arrives in ring cycle c is answered by ring cycle c+5 at the latest, with the
+same flit and retry set, an error response or a response, unless a ring reset
+comes first.
 
 When ``ring_out_valid`` is 0, ``ring_out_flit`` is 0. Likewise ``fwdp_lqid``,
 ``fwdp_data`` and ``fwdp_bytes`` are 0 when ``fwdp_valid`` is 0, and
@@ -640,19 +658,24 @@ write updates the register at the end of the cycle, and a read loads the
 response register with the register's value at the start of the cycle. ``ack``
 rises at the same edge. Only edges at which the core reset is not in force
 count towards having seen ``req`` low. The ring side synchronizes ``ack`` through two
-``ring_clk`` registers; at an edge where ``req`` is high and the synchronized
-``ack`` is high it loads the response from the response register and drops
-``req``. The core side drops ``ack`` at the first edge where ``ack`` is high and
-the synchronized ``req`` is low. The testbench keeps the rising edges of the two
-clocks apart, so every synchronizer samples a settled value.
+``ring_clk`` registers. At an edge where ``req`` is high and the synchronized
+``ack`` is high it loads the response as the waiting flit, with the data from
+the response register, and drops ``req``. The core side drops ``ack`` at the
+first edge where ``ack`` is high and the synchronized ``req`` is low. The
+testbench keeps the rising edges of the two clocks apart, so every
+synchronizer samples a settled value.
 
 **Core ready.** The core side's ready flag is low during a core reset and the
 initialization sweep and rises at the end of cycle 255. The ring side
 synchronizes it through two ``ring_clk`` registers. At an edge where the
 synchronized flag has fallen (it was high at the previous edge and is low now)
-and ``req`` is high, the ring side drops ``req`` and discards the access without
-reading the response; this takes precedence over loading a response at the same
-edge. The response register is never reset.
+and ``req`` is high, the ring side drops ``req``, discards the access without
+reading the response register and loads an error response as the waiting flit
+(kind 3, retry 0, dest = the request's src, src = id, the request's addr, data
+0). This takes precedence over loading a response at the same edge, also when
+the core side performed the access before its reset. Every request that the
+node takes is therefore answered once, by a response or an error response. The
+response register is never reset.
 
 Resets
 ------
@@ -713,6 +736,8 @@ Order of requests on one resource
    * - Ring access during a core reset
      - Error response from the ring side
    * - Core reset during an open access
-     - The access is discarded; the ring side drops it without a response
+     - The access is discarded and the ring side sends an error response
+   * - Response and a flit for another node in one ring cycle
+     - The response leaves first and the flit one ring cycle later
    * - Ring reset during an open access
      - The access is closed; the core side drops ``ack``

@@ -162,8 +162,8 @@ class StlfModel:
         # ring side
         self.ring_cycle = 0
         self.req = None
+        self.waiting = None
         self.resp_wait = None
-        self.resp_flit = 0
         self.held = None
         self.ack_s1 = self.ack_s2 = None
         self.rdy_s1 = self.rdy_s2 = self.rdy_prev = None
@@ -571,6 +571,7 @@ class StlfModel:
         self.ring_cycle += 1
         if not inputs.rst_n:
             self.req = 0
+            self.waiting = None
             self.resp_wait = 0
             self.out = (0, 0)
             if not Readings.ring_reset_keeps_held:
@@ -580,8 +581,8 @@ class StlfModel:
             raise ModelNote("ring side leaves reset with an unknown synchronizer")
 
         node = inputs.node
-        req, waiting = self.req, self.resp_wait
-        is_open = req or waiting or ack_s2
+        req = self.req
+        is_open = req or ack_s2
         if Readings.fall_on_second_stage:
             fell = rdy_prev and not rdy_s2
             other_fell = rdy_s2 and not rdy_s1
@@ -591,37 +592,52 @@ class StlfModel:
         if req and ack_s2 and (fell != other_fell):
             self.note("response and ready fall meet at one ring edge")
 
-        leaving = self.resp_flit
-        new_req, new_wait = req, waiting
+        # leaving flit of the arriving one
+        leaving = None
+        new_req = req
+        flit = inputs.flit
+        if flit is not None:
+            kind, _, dest, src, addr, data = flit_fields(flit)
+            if dest != node:
+                leaving = flit
+            elif kind in (READ, WRITE):
+                if not rdy_s2:
+                    leaving = make_flit(ERROR, 0, src, node, addr, 0)
+                elif is_open:
+                    leaving = flit | (1 << 45)
+                else:
+                    if self.resp_wait:
+                        raise ModelNote("request taken while a response waits")
+                    new_req = 1
+                    self.held = (kind, addr, data, src)
+
+        # a waiting flit leaves first and the leaving flit waits in its place
+        if self.waiting is not None:
+            out, waiting = self.waiting, leaving
+        else:
+            out, waiting = leaving, None
+
+        # response or error response of the access
+        response = None
         if req and fell:
+            _, addr, _, src = self.held
+            response = make_flit(ERROR, 0, src, node, addr, 0)
             new_req = 0
         elif req and ack_s2:
             kind, addr, _, src = self.held
             if self.resp_reg is None and kind == READ:
                 raise ModelNote("response register read before any core read")
             data = self.resp_reg if kind == READ else 0
-            self.resp_flit = make_flit(RESPONSE, 0, src, node, addr, data)
+            response = make_flit(RESPONSE, 0, src, node, addr, data)
             new_req = 0
-            new_wait = 1
+        if response is not None:
+            if waiting is not None:
+                raise ModelNote("response loaded while a flit waits")
+            waiting = response
 
-        out = None
-        flit = inputs.flit
-        if flit is not None:
-            kind, _, dest, src, addr, data = flit_fields(flit)
-            if dest != node:
-                out = flit
-            elif kind in (READ, WRITE):
-                if not rdy_s2:
-                    out = make_flit(ERROR, 0, src, node, addr, 0)
-                elif is_open:
-                    out = flit | (1 << 45)
-                else:
-                    new_req = 1
-                    self.held = (kind, addr, data, src)
-        if out is None and waiting:
-            out = leaving
-            new_wait = 0
-        self.req, self.resp_wait = new_req, new_wait
+        self.req = new_req
+        self.waiting = waiting
+        self.resp_wait = int(response is not None)
         self.out = (0, 0) if out is None else (1, out)
 
 

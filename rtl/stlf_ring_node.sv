@@ -73,18 +73,14 @@ module stlf_ring_node
   logic  request;
   logic  access_open;
   logic  take;
-  logic  send;
   logic  abandon;
   logic  complete;
-  logic  waiting;
-  logic [DATA_BITS-1:0] waiting_data;
 
   assign in_flit = ring_in_flit;
   assign for_node = ring_in_valid && in_flit.dest == ring_node_id;
   assign request = for_node && !in_flit.kind[1];
-  assign access_open = req || waiting || ack_ring;
+  assign access_open = req || ack_ring;
   assign take = ring_rst_n && request && ready_ring && !access_open;
-  assign send = waiting && (!ring_in_valid || (for_node && in_flit.kind[1]));
 
   // req is raised only with ready high and dropped at the first edge that sees ready low,
   // so ready low while req is high is exactly a fall of the synchronized flag
@@ -111,15 +107,29 @@ module stlf_ring_node
       next_valid = 1'b1;
       next_flit = in_flit;
       next_flit.retry = 1'b1;
-    end else if (send) begin
-      next_valid = 1'b1;
-      next_flit.kind = KIND_RESPONSE;
-      next_flit.dest = held_source;
-      next_flit.source = ring_node_id;
-      next_flit.addr = held_addr;
-      next_flit.data = waiting_data;
     end
   end
+
+  // response, or error response of an abandoned access
+  flit_t response_flit;
+
+  always_comb begin
+    response_flit = '0;
+    response_flit.kind = abandon ? KIND_ERROR : KIND_RESPONSE;
+    response_flit.dest = held_source;
+    response_flit.source = ring_node_id;
+    response_flit.addr = held_addr;
+    if (complete && !held_write) begin
+      response_flit.data = response_data;
+    end
+  end
+
+  // waiting flit
+  // a response leaves at the edge after it is loaded, whatever arrives, so the flits
+  // behind it wait here one cycle each until a slot with nothing to send empties it
+  logic                           waiting;
+  logic [FLIT_BITS-DATA_BITS-1:0] waiting_head;
+  logic [DATA_BITS-1:0]           waiting_data;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -128,19 +138,19 @@ module stlf_ring_node
       req <= 1'b0;
       waiting <= 1'b0;
     end else begin
-      ring_out_valid <= next_valid;
-      ring_out_flit <= next_flit;
+      if (waiting) begin
+        ring_out_valid <= 1'b1;
+        ring_out_flit <= {waiting_head, waiting_data};
+      end else begin
+        ring_out_valid <= next_valid;
+        ring_out_flit <= next_flit;
+      end
+      waiting <= abandon || complete || (waiting && next_valid);
 
       if (take) begin
         req <= 1'b1;
       end else if (abandon || complete) begin
         req <= 1'b0;
-      end
-
-      if (complete) begin
-        waiting <= 1'b1;
-      end else if (send) begin
-        waiting <= 1'b0;
       end
     end
   end
@@ -152,8 +162,10 @@ module stlf_ring_node
       held_addr <= in_flit.addr;
       held_data <= in_flit.data[3:0];
     end
-    if (complete) begin
-      waiting_data <= held_write ? '0 : response_data;
+    if (abandon || complete) begin
+      {waiting_head, waiting_data} <= response_flit;
+    end else begin
+      {waiting_head, waiting_data} <= next_flit;
     end
   end
 
