@@ -166,6 +166,10 @@ by a register, except ``scan_out`` in shift mode.
      - 8
      - Bit b is set when byte b is written by an older store beyond the window
        and by none inside it
+   * - ``mvp_bytes``
+     - in
+     - 8
+     - Bit b is set when the load reads byte b of its doubleword
    * - ``rvp_valid``
      - out
      - 1
@@ -380,11 +384,21 @@ Verification
 ------------
 
 The LSQ presents the match vector of a load issued on pipe p in cycle t on
-``mvp_*`` in cycle t+3, or holds ``mvp_valid`` low if the load was cancelled. A
-match vector covers all eight bytes of the load's doubleword, whatever the
-load's size. The LSQ sets ``mvp_match[b*W + j]`` only for a store that is older
-than the load and within W of its tail, so the store in slot j is
-``sqtail - n`` for exactly one n in 1 to W.
+``mvp_*`` in cycle t+3, or holds ``mvp_valid`` low if the load was cancelled.
+The match vector describes the load's doubleword, which is the aligned
+doubleword that holds the load's lowest byte. ``mvp_match`` and ``mvp_far``
+cover all eight bytes of it, whatever the load's size, so the column of a
+store shows every byte that the store writes there. The LSQ sets
+``mvp_match[b*W + j]`` only for a store that is older than the load and within
+W of its tail, so the store in slot j is ``sqtail - n`` for exactly one n in 1
+to W.
+
+The *read bytes* of a match vector are the bytes set in ``mvp_bytes``, or all
+eight bytes when ``mvp_bytes`` is 0. Only read bytes are checked and trained.
+
+A load that crosses an 8-byte boundary also reads bytes of the next
+doubleword, which no match vector describes. The LSQ presents the match vector
+of such a load with every ``mvp_far`` bit set, so that its verdict is replay.
 
 A match vector presented in cycle m on pipe p is *paired* with the load
 accepted on pipe p in cycle m-3, if there is one that no core reset has
@@ -394,14 +408,15 @@ and ``rvp_lqid`` = ``mvp_lqid``.
 - **Protocol error.** If there is no paired load, or its ID differs from
   ``mvp_lqid``, the verdict is replay, ``PROTOCOL_ERRORS`` counts it and nothing
   is trained.
-- **Youngest writer.** For each byte b, the youngest writer is the slot j with
-  ``mvp_match[b*W + j]`` set that has the smallest n, if any. With the tail's
-  slot T = slot(sqtail), that is the highest set j below T, else the highest set
-  j at or above T.
-- **Replay.** The verdict is replay when for some byte the youngest writer and
-  the delivered slot differ (one exists and the other does not, or both exist
-  and differ), or ``mvp_far[b]`` is set. Otherwise the load keeps the forwarded
-  data.
+- **Youngest writer.** For each read byte b, the youngest writer is the slot j
+  with ``mvp_match[b*W + j]`` set that has the smallest n, if any. With the
+  tail's slot T = slot(sqtail), that is the highest set j below T, else the
+  highest set j at or above T.
+- **Replay.** The verdict is replay when for some read byte b the youngest
+  writer and the delivered slot differ (one exists and the other does not, or
+  both exist and differ), or ``mvp_far[b]`` is set. Otherwise the load keeps
+  the forwarded data. Bytes that the load does not read are not checked, even
+  where data was delivered in them.
 
 Every accepted match vector gets exactly one verdict unless a core reset falls
 in cycles m+1 to m+2.
@@ -413,12 +428,13 @@ A paired verdict with replay trains the table when training is enabled
 (``CONTROL.train``) in cycle m+2 and the load's lookup was not blocked.
 
 **Actual pattern.** The writers are the distinct youngest-writer slots over the
-eight bytes. Each writer j gives a source with distance
-``n = ((T - 1 - j) mod W) + 1``, rotation equal to the lowest byte b with
-``mvp_match[b*W + j]`` set (the store's offset, since a store writes only its own
-doubleword), and mask equal to the bytes whose youngest writer is j. Sources are
-sorted by distance. The pattern is *unpredictable* when any ``mvp_far`` bit is
-set or there are more than three writers.
+read bytes. Each writer j gives a source with distance
+``n = ((T - 1 - j) mod W) + 1``, rotation equal to the lowest of all eight
+bytes b with ``mvp_match[b*W + j]`` set (the store's offset, since a store
+writes only its own doubleword), and mask equal to the read bytes whose
+youngest writer is j. Sources are sorted by distance. The pattern is
+*unpredictable* when ``mvp_far[b]`` is set for a read byte b or there are more
+than three writers.
 
 **Request.** From the load's lookup (hit, hit way h, its entry E with pattern P
 and confidence c, and the valid bit and confidence of all four ways), one
@@ -445,6 +461,9 @@ request is made:
    * - miss
      - other
      - Allocate a way with A, confidence 0
+
+A load that crosses an 8-byte boundary is unpredictable, so a hit clears its
+way and a miss makes no request.
 
 The request enters the training queue at the end of cycle m+3. The queue holds
 four requests. When both pipes make a request in one cycle, pipe 0's is

@@ -13,7 +13,9 @@ are undefined, so that they do not multiply the state space.
 and fails when a model reports an error; the log of a failed model is kept
 as ``NAME.log.out``. The two rules that the models changed (see Findings) are
 constants in the models. ``make -f mk/model.mk model-before`` runs the models
-with the rules as first written and reproduces both counterexamples.
+with the rules as first written and reproduces both counterexamples. The
+byte rules of ``verdict.m`` are constants too, named in Findings, which
+``model-before`` leaves alone.
 
 Models
 ------
@@ -49,6 +51,19 @@ Models
        to 3 of the write against the ways written since the lookup, victim
        choice with ``THRESHOLD.protect`` = 3, core reset and sweep.
      - No set hits in two ways with one tag; the two copies are equal.
+   * - ``verdict.m``
+     - One load PC and its table entry over many executions. Each execution
+       has stores at distances 1 and 2 in the load's doubleword or the next
+       one, a store beyond the window or none, either tail slot, and a load
+       of 1, 2 or 4 bytes at any offset, also across the doubleword boundary.
+       The LSQ's match vector, far bits and read bytes, forwarding with the
+       rotation check, the youngest writer on both sides of the tail, the
+       verdict and the training of the entry.
+     - A load that keeps its data reads every byte right, in both
+       doublewords. A load that replays reads some byte wrongly, reads a far
+       byte or crosses. A load whose read bytes have writers only in the
+       window, no more of them than an entry has sources, is predictable and
+       keeps its data once its pattern is learned.
 
 The data property of ``messages_store.m`` is an invariant over the buffer. A
 ghost bit on every captured store and slot records whether the store instance
@@ -59,6 +74,14 @@ If it does not, a load issued three cycles earlier with its tail one above
 that store, a prediction of distance 1 and a match vector naming the store
 would keep the wrong data with no replay; every other load is covered by the
 same slot, so the prediction and the match vector need not be modelled.
+
+``verdict.m`` works at a smaller scale: a doubleword of four lanes, W = 2,
+one source to an entry, and a confidence that is only below or at the
+forwarding threshold (1 at reset), which is all that forwarding and training
+distinguish. One rule fires a whole execution with free choice of its stores
+and load, so the state is only the table entry, and every reachable entry
+meets every execution. A byte is right when it comes from the youngest older
+store that writes it, or from the cache when no store does.
 
 In ``pipeline.m`` the buffer, the match vector and the verdict are replaced by
 a free choice at m+3: no request, or a request with any actual pattern (two
@@ -108,6 +131,30 @@ Results
      - 47,358,830
      - 63
      - No error
+   * - ``verdict.m``
+     - crossing loads as they stand
+     - 18
+     - 1,327
+     - 0
+     - Error: a load keeps stale data without replay
+   * - ``verdict.m``
+     - every byte checked
+     - 2
+     - 1
+     - 0
+     - Error: a load replays although every byte it reads is right
+   * - ``verdict.m``
+     - every byte checked, unread bytes cleared by the LSQ
+     - 5
+     - 529
+     - 0
+     - Error: a learned load replays
+   * - ``verdict.m``
+     - adopted
+     - 78
+     - 8,236,800
+     - 50
+     - No error
 
 To show that the table property is not vacuous, ``pipeline.m`` was also run
 with rule 1 removed; it then finds a set that hits in two ways with one tag,
@@ -147,6 +194,28 @@ rule.
 
 The pipeline model found no counterexample.
 
+**Crossing loads.** A load that crosses an 8-byte boundary gets one match
+vector, for the doubleword of its lowest byte. With ``CROSSING_SETS_FAR`` set
+to false, a 2-byte load at lane 3 reads lane 0 of the next doubleword, which a
+store in the window writes. No store writes lane 3, nothing is delivered, and
+the verdict is no replay, so the load keeps the cache's old byte. The
+specification now has the LSQ set every ``mvp_far`` bit for such a load, so
+its verdict is replay and it is never predicted. Bench run ``training``
+repeats the case at full size (an 8-byte load at 0x1004 and a 4-byte store at
+0x1008).
+
+**Bytes that the load does not read.** With ``READ_BYTES_CHECKED`` set to
+false, every byte of the doubleword is checked. A 1-byte load at lane 1, which
+no store writes, replays because a store in the window writes lane 0, and a
+load over more writers than an entry has sources is never learned. An LSQ that
+instead clears the unread bytes (``UNREAD_BYTES_CLEARED`` set to true as well)
+breaks the rotation. For a 2-byte store at offset 0 and a 1-byte load at lane
+1, the store's column holds lane 1 alone, so the learned rotation is 1, the
+slot's offset is 0, and the learned load replays every time. The specification now adds
+``mvp_bytes``. Only read bytes are checked and trained, and the rotation is
+still taken from the whole column of the store. Bench run ``training`` has
+both cases at full size and loads of every size at every offset.
+
 Decisions
 ---------
 
@@ -179,7 +248,10 @@ Left out
 - The claim that at most four training writes fall between a lookup and its
   write (so that four recorded writes suffice) and the 40-cycle bound are not
   checked; the counter that checked them made the model too large.
-- Byte masks, rotation, merging and the youngest-writer formula of the
-  verdict are not in the models.
+- ``verdict.m`` has one source to an entry, so the order of sources, their
+  priority in the merge and the limit of three writers are checked only as a
+  limit of one. Read bytes of 0 (all eight checked) are not in the model.
+- In ``verdict.m`` every store named by an entry is in its slot. A store
+  whose data has not arrived acts as an entry that names no store.
 - ``CONTROL`` and ``THRESHOLD`` are fixed at their reset values, and the ring
   node is not modelled.

@@ -100,7 +100,7 @@ class CoreIn:
         self.st = [None, None]      # (sqidx, data, mask)
         self.flush = None           # sqidx
         self.head = head
-        self.mv = [None, None]      # (lqid, match, far)
+        self.mv = [None, None]      # (lqid, match, far, bytes)
 
 
 class RingIn:
@@ -454,9 +454,11 @@ class StlfModel:
         for slot, value in writes:
             self.buf[slot] = value
 
-    def _youngest(self, match, tail_slot):
+    def _youngest(self, match, tail_slot, reads):
         writers = [None] * 8
         for byte in range(8):
+            if not reads >> byte & 1:
+                continue
             bits = match >> (byte * self.W) & mask_bits(self.W)
             best = None
             for slot in range(self.W):
@@ -468,12 +470,17 @@ class StlfModel:
         return writers
 
     def _verdict(self, item, control):
-        (lqid, match, far), load = item
+        (lqid, match, far, reads), load = item
         if load is None or load.lqid != lqid:
             return lqid, 1, True, None
+
+        # only the bytes that the load reads are checked, all eight when none is named
+        reads = reads or 0xFF
+        far &= reads
+        delivered = [slot if reads >> byte & 1 else None for byte, slot in enumerate(load.delivered)]
         tail_slot = self.slot(load.sqtail)
-        writers = self._youngest(match, tail_slot)
-        replay = int(far != 0 or writers != load.delivered)
+        writers = self._youngest(match, tail_slot, reads)
+        replay = int(far != 0 or writers != delivered)
         if not replay or not (control >> 1 & 1) or load.blocked:
             return lqid, replay, False, None
 
@@ -485,6 +492,7 @@ class StlfModel:
         sources = []
         for slot, mask in masks.items():
             n = (tail_slot - 1 - slot) % self.W + 1
+            # the store's offset, from its whole column whatever the load reads
             rotation = min(byte for byte in range(8) if match >> (byte * self.W + slot) & 1)
             sources.append((n, rotation, mask))
         sources.sort()

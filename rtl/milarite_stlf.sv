@@ -49,10 +49,12 @@ module milarite_stlf
   input  logic [LQID_BITS-1:0]    mv0_lqid,
   input  logic [MATCH_BITS-1:0]   mv0_match,
   input  logic [7:0]              mv0_far,
+  input  logic [7:0]              mv0_bytes,
   input  logic                    mv1_valid,
   input  logic [LQID_BITS-1:0]    mv1_lqid,
   input  logic [MATCH_BITS-1:0]   mv1_match,
   input  logic [7:0]              mv1_far,
+  input  logic [7:0]              mv1_bytes,
 
   // replay verdict, east
   output logic                    rv0_valid,
@@ -342,6 +344,7 @@ module milarite_stlf
     .mv_lqid           (mv0_lqid),
     .mv_match          (mv0_match),
     .mv_far            (mv0_far),
+    .mv_bytes          (mv0_bytes),
     .l4_valid          (l4_valid[0]),
     .l4_lqid           (l4_lqid[0]),
     .l4_sqtail         (l4_sqtail[0]),
@@ -381,6 +384,7 @@ module milarite_stlf
     .mv_lqid           (mv1_lqid),
     .mv_match          (mv1_match),
     .mv_far            (mv1_far),
+    .mv_bytes          (mv1_bytes),
     .l4_valid          (l4_valid[1]),
     .l4_lqid           (l4_lqid[1]),
     .l4_sqtail         (l4_sqtail[1]),

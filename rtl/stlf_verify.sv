@@ -11,6 +11,7 @@ module stlf_verify
   input  logic [LQID_BITS-1:0]                  mv_lqid,
   input  logic [MATCH_BITS-1:0]                 mv_match,
   input  logic [7:0]                            mv_far,
+  input  logic [7:0]                            mv_bytes,
 
   // L4 tracking from merge
   input  logic                                  l4_valid,
@@ -117,6 +118,7 @@ module stlf_verify
   logic [LQID_BITS-1:0]         m0_lqid;
   logic [MATCH_BITS-1:0]        m0_match;
   logic [7:0]                   m0_far;
+  logic [7:0]                   m0_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -129,12 +131,18 @@ module stlf_verify
     m0_lqid <= mv_lqid;
     m0_match <= mv_match;
     m0_far <= mv_far;
+    m0_bytes <= mv_bytes;
   end
 
   // M1 pairing
   logic paired;
 
   assign paired = l4_valid & (l4_lqid == m0_lqid);
+
+  // M1 bytes that the load reads, all eight when none is named
+  logic [7:0] reads;
+
+  assign reads = m0_bytes | {8{~|m0_bytes}};
 
   // M1 youngest writer per byte
   logic [SLOT_BITS-1:0]         tail_slot;
@@ -175,7 +183,7 @@ module stlf_verify
 
     // slots below the tail first, then the rest
     assign pick = highest({writes & below_tail, writes});
-    assign writer_valid[b] = |writes;
+    assign writer_valid[b] = reads[b] & |writes;
     assign writer_below[b] = pick[SLOT_BITS];
     assign writer_slot[b] = pick[SLOT_BITS-1:0];
     assign writer_rot[b] = offset[3*pick[SLOT_BITS-1:0] +: 3];
@@ -213,13 +221,13 @@ module stlf_verify
   always_ff @(posedge clk) begin
     m1_error <= ~paired;
     m1_lqid <= m0_lqid;
-    m1_far <= m0_far;
+    m1_far <= m0_far & reads;
     m1_tail_slot <= tail_slot;
     m1_writer_valid <= writer_valid;
     m1_writer_below <= writer_below;
     m1_writer_slot <= writer_slot;
     m1_writer_rot <= writer_rot;
-    m1_deliv_valid <= l4_deliv_valid;
+    m1_deliv_valid <= l4_deliv_valid & reads;
     m1_deliv_slot <= l4_deliv_slot;
     m1_blocked <= l4_blocked;
     m1_hit <= l4_hit;
