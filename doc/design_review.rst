@@ -2,8 +2,9 @@ Design review
 =============
 
 The first version of the design was read against the block's requirements, and
-every finding below was shown with a concrete failing case. All ten are fixed
-in the current design. The last column names the test or run that covers each
+every finding below was shown with a concrete failing case. R1 to R10 come
+from the first reading and R11 to R14 from a second one, made after the RTL
+freeze. All fourteen are fixed in the current design. The last column names the test or run that covers each
 fix. The message and pipeline models are described in *Protocol models*, and
 the testbench runs in *Verification*.
 
@@ -48,7 +49,8 @@ the testbench runs in *Verification*.
        it, so the flit mixes old and new bits. A flit that arrives during the
        core reset is never answered.
      - A synchronized core-ready flag. While it is low the ring side answers
-       with an error response, and when it falls an open request is dropped.
+       with an error response, and when it falls an open request gets an
+       error response of its own (R13).
        After a core reset the core side waits to see the request low. The
        response register is not reset. A request that meets an open access is
        passed on with its retry bit set.
@@ -126,9 +128,55 @@ the testbench runs in *Verification*.
        ``trial_2``: placed WNS +144.8 ps at SS.
    * - R10
      - medium
-     - The LSQ group has 16W + 50 pins, 818 at W = 48. That is more than one
+     - The LSQ group has 16W + 66 pins, 834 at W = 48. That is more than one
        layer can hold on the 66 um of east edge that the macro row left free.
      - The macro row is kept off the east edge, and east and west pins use
        both M4 and M6.
      - Pin sides and order in ``make floorplan-check``. Run ``trial_2`` at
-       W = 32 (562 LSQ pins).
+       W = 32 (562 LSQ pins, 578 with ``mvp_bytes``).
+   * - R11
+     - high
+     - An 8-byte load at 0x1004 over an older 4-byte store at 0x1008. The
+       load gets one match vector, for doubleword 0x1000, which no store
+       writes, so nothing mismatches and the load keeps stale cache bytes
+       for 0x1008 to 0x100B without replay.
+     - The LSQ presents a load that crosses an 8-byte boundary with every
+       ``mvp_far`` bit set. Its verdict is replay, and training treats it as
+       unpredictable.
+     - Bench run ``training`` (the case itself, and every size at every
+       offset). ``verdict.m``.
+   * - R12
+     - high
+     - Four 2-byte stores fill 0x1000 to 0x1007 and a 2-byte load reads
+       0x1000. The vector shows four writers, more than an entry holds, so
+       the load replays on every execution although its own bytes were
+       right. Clearing the unread bytes instead breaks the rotation check of
+       training.
+     - New input ``mvp_bytes``, the bytes that the load reads. The verdict,
+       the far bits and the training sources count only those bytes, and the
+       rotation still comes from the store's whole match column.
+     - Bench run ``training`` and the random runs (loads of every size and
+       offset). ``verdict.m``.
+   * - R13
+     - high
+     - A ring read is taken off the ring, and the core is reset before the
+       response is read. The open request is dropped, and the requester,
+       which was not reset, waits for an answer forever.
+     - A request open when the core-ready flag falls gets exactly one error
+       response, sent under the same output rule as a normal response.
+     - Bench run ``core_reset`` (reset at many points after a read is taken,
+       with a flit in every ring cycle). The generator's ring check of every
+       run.
+   * - R14
+     - high
+     - A response is due while upstream sends a flit for another node in
+       every ring cycle. There is no back-pressure, so either a flit is lost
+       or the response waits without limit, and every later request for the
+       node comes back with its retry bit set.
+     - The response leaves at the edge after it is loaded. Flits behind it
+       wait one ring cycle each in a one-flit register, which empties at the
+       first slot with nothing else to send.
+     - Bench run ``ring_regs`` (a flit in every ring cycle while reads are
+       answered) and the ring check of every run: every passing flit leaves
+       once and in order within two ring cycles, and every request is
+       answered within five.

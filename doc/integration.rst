@@ -74,12 +74,18 @@ replay.
   cancelled. The verdict appears on ``rvp_*`` in cycle t+6. A match vector
   that finds no tracked load, or one with another ID, gets replay and counts
   as a protocol error.
-- **Match vector content.** The vector covers all eight bytes of the load's
-  doubleword, whatever the load's size. A match bit is set only for a store
-  that is older than the load and within W of its tail, and ``mvp_far[b]``
-  only when byte b is written by an older store beyond the window and by none
-  inside it. The encoding is in *Interface and behaviour*, section
+- **Match vector content.** The vector covers all eight bytes of the
+  doubleword that holds the load's lowest byte, whatever the load's size. A
+  match bit is set only for a store that is older than the load and within W
+  of its tail, and ``mvp_far[b]`` only when byte b is written by an older store
+  beyond the window and by none inside it. ``mvp_bytes`` names the bytes that
+  the load reads in that doubleword. An LSQ that ties it to 0 gets the
+  checks over all eight bytes, so narrow loads then replay for bytes that they
+  do not read. The encoding is in *Interface and behaviour*, section
   Verification.
+- **Loads across a doubleword.** A load that crosses an 8-byte boundary is
+  presented with every ``mvp_far`` bit set. It then always replays and is
+  never predicted.
 - **Store data.** A store never crosses an aligned doubleword on the store
   ports, so the LSQ splits such stores. The data is right-aligned and the
   mask is non-zero and contiguous. Two stores to one slot may arrive in either
@@ -111,27 +117,27 @@ of W of at least 64, with the following change for the LSQ:
      - S
      - Index width
      - ``mvp_match`` width
-     - LSQ pins, 16W + 50
+     - LSQ pins, 16W + 66
    * - 24
      - 72
      - 8
      - 192
-     - 434
+     - 450
    * - 32
      - 64
      - 7
      - 256
-     - 562
+     - 578
    * - 40
      - 80
      - 8
      - 320
-     - 690
+     - 706
    * - 48
      - 96
      - 8
      - 384
-     - 818
+     - 834
 
 The index width applies to ``ldp_sqtail``, ``stp_sqidx``, ``st_flush_sqidx``
 and ``st_head``. Any change from the W = 32 row is an interface change for the
@@ -152,8 +158,18 @@ budget and ``ring_rst_n`` from ``ring_clk`` with the ring budget. Either reset
 may be asserted alone. A core reset cancels every load and match vector in
 flight and starts the initialization sweep of 256 cycles, during which loads
 are accepted but get no prediction and ring requests get an error response. A
-ring reset leaves the core side running. The full behaviour is in *Interface
-and behaviour*, section Resets.
+request that the node has already taken when the core reset arrives is
+answered with one error response, so a requester that was not reset never
+waits without an answer. A ring reset leaves the core side running, and
+discards a flit that is waiting in the node. The full behaviour is in
+*Interface and behaviour*, section Resets.
+
+The ring stop has no back-pressure, and a response is sent at the edge after
+its access completes, whatever arrives. Flits for other nodes behind it are
+delayed by one ring cycle until a cycle with nothing else to send, so a
+passing flit takes one or two ring cycles through the node and the order of
+flits is kept. A request is answered within five ring cycles at the clock
+periods of this chapter.
 
 Scan
 ----
@@ -227,9 +243,9 @@ placed in ascending order in the direction given.
    * - East
      - north to south
      - M4, M6
-     - For pipe 0, ``mv0_valid``, ``mv0_lqid`` and, for bytes 0 to 7,
-       ``mv0_far[b]`` with ``mv0_match[b*W+W-1:b*W]``, then ``rv0_valid``,
-       ``rv0_lqid``, ``rv0_replay``; then the same for pipe 1
+     - For pipe 0, ``mv0_valid``, ``mv0_lqid``, ``mv0_match`` from bit 0
+       up, ``mv0_far``, ``mv0_bytes``, then ``rv0_valid``, ``rv0_lqid``,
+       ``rv0_replay``; then the same for pipe 1
    * - South
      - west to east
      - M5, M7

@@ -11,11 +11,10 @@ are undefined, so that they do not multiply the state space.
 
 ``make -f mk/model.mk model`` builds and runs every model in ``build/murphi``
 and fails when a model reports an error; the log of a failed model is kept
-as ``NAME.log.out``. The two rules that the models changed (see Findings) are
+as ``NAME.log.out``. The rules that the models changed (see Findings) are
 constants in the models. ``make -f mk/model.mk model-before`` runs the models
-with the rules as first written and reproduces both counterexamples. The
-byte rules of ``verdict.m`` are constants too, named in Findings, which
-``model-before`` leaves alone.
+with the rules as first written and reproduces each counterexample, including
+the two byte rules of ``verdict.m``.
 
 Models
 ------

@@ -533,8 +533,8 @@ Pins
      - M4, M6
    * - East
      - Match vector, verdict
-     - 562
-     - 818
+     - 578
+     - 834
      - M4, M6
    * - South
      - Ring, ``ring_clk``, resets, scan
@@ -543,11 +543,12 @@ Pins
      - M5, M7
 
 The LSQ group has, for each pipe, ``mvp_valid`` (1), ``mvp_lqid`` (7),
-``mvp_match`` (8W), ``mvp_far`` (8), ``rvp_valid`` (1), ``rvp_lqid`` (7) and
-``rvp_replay`` (1), that is 8W + 25, so 16W + 50 for both pipes. Pins are
+``mvp_match`` (8W), ``mvp_far`` (8), ``mvp_bytes`` (8), ``rvp_valid`` (1),
+``rvp_lqid`` (7) and ``rvp_replay`` (1), that is 8W + 33, so 16W + 66 for both
+pipes. Pins are
 placed at two track pitches. On the 58 um of the east edge above the macro row
 (at a 100 um core height), M4 holds 604 pins and M6 holds 453. The 1,057 places
-take the 818 pins of W = 48, and the 5 um east end lets pins go lower if
+take the 834 pins of W = 48, and the 5 um east end lets pins go lower if
 needed. The macro row is kept off the east edge for this reason. The south pins
 use the centre gap, in which M5 and M7 offer 166 and 125 places for 143 pins.
 The pin order on every edge is given in *Integration notes*.

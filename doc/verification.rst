@@ -122,7 +122,7 @@ comment lines that name the generator and the command that makes them.
      - Cycle counts, clock periods, ``ring_node_id``, W, S, word widths and
        whether the run prints figures
    * - ``NAME.core.hex``
-     - 752 bits
+     - 768 bits
      - One word per core cycle: the core inputs, the LSQ tail, the expected
        ``fwd*`` and ``rv*`` outputs, and the check and window flags
    * - ``NAME.ring.hex``
@@ -132,7 +132,7 @@ comment lines that name the generator and the command that makes them.
 
 A match vector is stored as up to eight pairs of a slot and a byte mask, which
 the testbench expands to 8W bits. Leading zeros are not written. The ten runs
-take 3.8 MB.
+take 4.5 MB.
 
 Testbench
 ---------
@@ -172,7 +172,7 @@ Runs
        and new-PC misses that keep the training queue full, so a training
        write takes place every 8 cycles. Prints the figures below.
    * - ``flush``
-     - 2,395
+     - 2,393
      - Flush and store data in one cycle (either pipe), in consecutive cycles,
        and data for a reallocated index after a flush; two stores for one
        slot whose younger one is flushed, also in every slot with the younger
@@ -181,7 +181,7 @@ Runs
        queue retired in one cycle; the wrap bit of a slot's index; mixed
        traffic with random flushes.
    * - ``store_order``
-     - 2,768
+     - 2,773
      - Older store data after younger data for the same slot, 1 to 4 cycles
        later and in the same cycle on either pipe, with full and partial
        masks; the younger store replacing the older one; one index on both
@@ -192,7 +192,7 @@ Runs
        after the younger one's on either pipe, with loads naming each store;
        mixed traffic with data out of order.
    * - ``training``
-     - 2,837
+     - 6,595
      - Confidence climbing to a forward threshold of 3; distance 2 retrained
        to 1 and distance 3 at offset 4 retrained to 1 at offset 0; one PC
        looping on both pipes and missing, then three more tags in its set;
@@ -200,31 +200,40 @@ Runs
        a far byte clearing the hit way and the next allocation taking it;
        five misses to one set before any write; a hit dropped because its way
        was allocated after its lookup; training disabled; a full, overflowing
-       queue.
+       queue. Loads of every size at every offset: an 8-byte load at 0x1004
+       over a 4-byte store at 0x1008, with and without a learned entry; a
+       2-byte load under four 2-byte stores; a learned load whose other
+       bytes gain writers; a far store to an unread byte; a byte load inside
+       a 4-byte store; ``mvp_bytes`` = 0; every size 1 to 8 at every offset
+       over four writers of one doubleword and a store in the next.
    * - ``ring_regs``
-     - 5,188
+     - 5,911
      - Error responses during the sweep; every address read and the
        writable ones written with bits outside their fields; enables and
        thresholds changed under traffic; every counter cleared under traffic
-       and read back; a response waiting behind passing flits; requests
-       retried while an access is open; responses of both kinds addressed to
+       and read back; 80 ring cycles with a flit in every cycle while reads
+       and a write are answered; requests retried while an access is open; responses of both kinds addressed to
        this node; a request that arrives with retry set.
    * - ``core_reset``
-     - 3,903
+     - 7,063
      - Core reset alone in mid-traffic, with loads, store data, a match vector
        and a ring request in the first cycle after it; core reset during an
        open ring read, before and after the core side served it; ring
        accesses during a long core reset and during the sweep; a one-cycle
        reset after a load, with match vectors on both sides; a store written
-       before a reset not forwarded after it.
+       before a reset not forwarded after it; core reset 0 to 40 core cycles
+       after a ring read is taken, with a flit in every ring cycle; a PC that
+       misses twice beside a learned way (training rule 1).
    * - ``ring_reset``
-     - 1,981
+     - 2,113
      - Ring reset alone in mid-traffic with a request in the first ring cycle
        after it; during the core side's half of a write and while a response
        waits; after the core side served a read, with requests in the first
-       ring cycle after it; a long reset under traffic.
+       ring cycle after it; a ring reset in the cycle after a response left
+       under a flit in every cycle, which discards the waiting flit; a long
+       reset under traffic.
    * - ``random_a``
-     - 5,000
+     - 5,170
      - Dense load programs: four tags in each of four sets, sources in every
        way, on both pipes in turn, doublewords written by up to three stores,
        and an odd number of stores per pass so that every slot is predicted.
@@ -233,16 +242,26 @@ Runs
        random enables and thresholds), and a new program is learned after
        each disturbance.
    * - ``random_b``
-     - 4,353
+     - 3,750
      - A random load program with new-PC misses that keep the training queue
        busy, the same disturbances, and core and ring resets at random
        points.
    * - ``random_c``
-     - 4,736
+     - 4,473
      - As ``random_a`` with another seed, with a core or ring reset after
        every disturbance.
 
-All runs together are 36,426 core cycles and take about 2 s in Verilator at
+The random runs issue loads of random size and offset, some of them across a
+doubleword, and protocol-error match vectors with random ``mvp_bytes``.
+
+The generator checks the ring traffic of every run and stops on a breach:
+every flit for another node leaves once, unchanged and in order, within two
+ring cycles, every request for this node is answered once within five ring
+cycles, and ``ring_out_flit`` is 0 when ``ring_out_valid`` is 0. It reads the
+model's expected outputs, so the RTL meets the same checks through the
+testbench's cycle-by-cycle comparison.
+
+All runs together are 43,506 core cycles and take about 2 s in Verilator at
 RTL.
 
 Of the mutants drawn by the sign-off check, the vectors leave one alive, and it

@@ -7,7 +7,9 @@ MODEL_NAMES := $(basename $(notdir $(wildcard $(MODEL_DIR)/*.m)))
 
 # the rules before the models' findings, switched back by their constant
 MODEL_BEFORE := -e 's/SCRUB_NOT_AT_OR_AFTER: true;/SCRUB_NOT_AT_OR_AFTER: false;/' \
-                -e 's/OUTPUTS_HELD_IN_FIRST_RESET_CYCLE: true;/OUTPUTS_HELD_IN_FIRST_RESET_CYCLE: false;/'
+                -e 's/OUTPUTS_HELD_IN_FIRST_RESET_CYCLE: true;/OUTPUTS_HELD_IN_FIRST_RESET_CYCLE: false;/' \
+                -e 's/READ_BYTES_CHECKED: true;/READ_BYTES_CHECKED: false;/' \
+                -e 's/CROSSING_SETS_FAR: true;/CROSSING_SETS_FAR: false;/'
 
 .PHONY: model model-before
 .SECONDARY:
