@@ -32,6 +32,25 @@ once in eight cycles, so at least 7 of 8 lookup cycles give a prediction.
 The RTL is frozen. From the freeze on, a change to it needs a reason from a
 report, a review or a failing test, and the outline below stays fixed.
 
+Changes since the freeze, each for a finding of the second design review
+(*Design review*, R11 to R14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change
+   * - ``stlf_verify``, top
+     - New input ``mvp_bytes`` (R11, R12). The verdict, far bits and training
+       sources count only the bytes that the load reads. Eight flops per
+       pipe, and 51,030 cells at synthesis against 50,716.
+   * - ``stlf_ring_node``
+     - A response leaves at the edge after it is loaded, through a one-flit
+       waiting register that delays passing flits (R14), and an access open
+       when the core-ready flag falls gets an error response (R13). 24 more
+       flops.
+
 The forwarding window W (``FWD_ENTRIES``) is 32. Any value from 24 to 48 is
 allowed, and 32 came nearest to the planned 50,000 cells at the first
 synthesis (50,307 cells, run ``trial_2``). The store-queue size S
