@@ -64,6 +64,17 @@ otherwise. A dash means that the stage was not reached.
      - 30,695 after the first pass
      - 7,230.6
      - ``trial_3_route.rst``
+   * - ``trial_5``
+     - ``d0dd122``
+     - global route, from the ``trial_2`` placement
+     - 55,163
+     - +20.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 57% with the macros
+     - ``trial_5_hold_cells.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)
