@@ -44,12 +44,15 @@ Changes since the freeze, each for a finding of the second design review
    * - ``stlf_verify``, top
      - New input ``mvp_bytes`` (R11, R12). The verdict, far bits and training
        sources count only the bytes that the load reads. Eight flops per
-       pipe, and 51,030 cells at synthesis against 50,716.
+       pipe.
    * - ``stlf_ring_node``
      - A response leaves at the edge after it is loaded, through a one-flit
        waiting register that delays passing flits (R14), and an access open
        when the core-ready flag falls gets an error response (R13). 24 more
        flops.
+
+With both changes the block synthesizes to 50,810 cells (run ``pass_2``)
+against 50,716 at the freeze, and the outline stays as derived.
 
 The forwarding window W (``FWD_ENTRIES``) is 32. Any value from 24 to 48 is
 allowed, and 32 came nearest to the planned 50,000 cells at the first
