@@ -75,6 +75,28 @@ otherwise. A dash means that the stage was not reached.
      - -
      - 57% with the macros
      - ``trial_5_hold_cells.rst``
+   * - ``pass_1``
+     - ``e8ab023`` (RTL of ``d3745a4``)
+     - detailed route of ``trial_3``, stopped in its fourth iteration
+     - 58,330
+     - +23.4 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 7,381 after three iterations
+     - 7,230.6
+     - ``pass_1_route.rst``
+   * - ``pass_2``
+     - ``6475ede``
+     - global route; detailed route in progress
+     - 55,810
+     - +26.3
+     - 0
+     - +10.0
+     - 0
+     - 24,271 after the first iteration
+     - 57% with the macros
+     - ``pass_2.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)

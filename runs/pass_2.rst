@@ -1,0 +1,65 @@
+Pass 2: the reviewed RTL through the flow
+=========================================
+
+The RTL after the second design review (commit ``6475ede``) was built from
+synthesis with ``make finish``, with the delay cells for hold repair and M2
+and M3 held back in global route (``trial_5``). The outline is the frozen
+one. Each stage is saved in ``build/flow`` (variant ``base``). Detailed
+routing of this variant was stopped, and a copy of its global route
+(variant ``pass2q``) was routed with the iteration limit set so that a
+database would be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - TNS
+     - Hold (ps)
+     - Cells, area
+   * - Synthesis
+     - -
+     - -
+     - -
+     - 50,810 cells, 11,593 um² with the macros
+   * - Placement
+     - +140.6
+     - 0
+     - -
+     - 54% of the core with the macros
+   * - Clock tree and repair
+     - +21.0
+     - 0
+     - +10.0 (4,247 delay cells)
+     - 55%
+   * - Global route and repair
+     - +26.3
+     - 0
+     - +10.0 (246 more buffers)
+     - 55,810 cells, 57%
+
+Global route had no overflow. Usage by layer after repair:
+
+.. code-block:: text
+
+   M2              342907        161855           47.20%             0 /  0 /  0
+   M3              522554        233343           44.65%             0 /  0 /  0
+   M4              480438        193516           40.28%             0 /  0 /  0
+   M5              521328        100225           19.22%             0 /  0 /  0
+   M6              387013         89979           23.25%             0 /  0 /  0
+   M7              391184          8971            2.29%             0 /  0 /  0
+
+**Detailed route.** The first iteration took 49 minutes on 8 threads and left
+24,271 markers, against 30,695 in ``pass_1`` on the pre-review netlist with
+hold buffers and the stock layer use:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24271.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    253      0    180      0     57      0     18      0
+   EOL                  0      0   1402      0    223      0    211      0     22      0      4      0     11
+   Metal Spacing      227      0    532      0   1105      0    628      0    113      0     27      0     12
+   Recheck             12      0   3076      0   1835      0    568      0    136      0     57      0      9
+   Short                0      1   1337     33    307     19    512     35    137     14    110      9      1
+   eolKeepOut           0      0   8958      0    775      0   1107      0    144      0     21      0     33

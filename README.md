@@ -18,12 +18,19 @@ cells above them.*
 ## Status
 
 The RTL is frozen (commit "Freeze the RTL and the outline"), so an RTL change
-now needs a reason from a report, a review or a failing test. The outline was
-derived at the freeze and is fixed in the floorplan generator (see
-*Specification*, section Floorplan). The testbench, the flow through placement
-and CI pass. The block has been taken through global routing but not routed to
-the end, so it is **not signed off**: timing on extracted parasitics, layout,
-power, IR drop, DRC and LVS have not been run by the sign-off command yet.
+now needs a reason from a report, a review or a failing test. Since the freeze
+it has changed once, for four findings of a second design review (R11 to R14
+in *Design review*): the match vector gained `mvp_bytes`, the bytes that a
+load reads, a load across a doubleword is presented with every far bit set,
+and the ring node got a one-flit waiting register for its responses and
+answers a request that a core reset abandons. The outline was derived at the
+freeze and is fixed in the floorplan generator (see *Specification*, section
+Floorplan).
+
+The testbench, the flow through placement and CI pass. The current RTL has
+been placed, its clock tree built and its nets routed globally (run
+`pass_2`), but detailed routing has not converged on this design yet, so the
+block is **not signed off**: see Open items.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,8 +39,9 @@ power, IR drop, DRC and LVS have not been run by the sign-off command yet.
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
 | Setup at SS, 5% OCV, placed | WNS at least -59 ps (placement target) | +144.8 ps, TNS 0 | `trial_2` |
-| Setup and hold at global route, estimated wires | 0 ps | setup +23.4 ps, hold +10.0 ps | `trial_3` |
-| Setup and hold at SS and FF, routed and extracted | 0 ps | not run: detailed routing not finished | `trial_3` |
+| Setup and hold after the tree, estimated wires | 0 ps | setup +21.0 ps, hold +10.0 ps | `pass_2` |
+| Setup and hold at global route, estimated wires | 0 ps | setup +26.3 ps, hold +10.0 ps, no overflow | `pass_2` |
+| Setup and hold at SS and FF, routed and extracted | 0 ps | not measured: detailed routing not finished | `pass_2` |
 | Port registers against the mean clock arrival | within 30 ps | -4 to +22 ps at SS, -4 to +17 ps at FF (global route) | `trial_3`, `make clock-report` |
 | SLVT share | at most 35% | 14.9% synthesized, 9.5% placed | `trial_2` |
 | Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.0% | `trial_2`, frozen |
@@ -46,24 +54,33 @@ power, IR drop, DRC and LVS have not been run by the sign-off command yet.
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
 The bench, coverage and mutant figures come from `make test` at commit
-`07a7302` (run `freeze_ci`); the placement figures from run `trial_2`, whose record is
-in `runs/trial_2_placement.rst`. The scan-shift simulation ran on the placed
-netlist of `trial_2`; the four-state run on the frozen RTL. The block is flat,
-so there is no timing across a hierarchy to add.
+`6475ede` (CI on a clean clone, all six steps passed); the placement figures
+from run `trial_2` (`runs/trial_2_placement.rst`); the clock-tree and
+global-route figures from run `pass_2` (`runs/pass_2.rst`), whose synthesis
+gave 50,810 cells. The scan-shift simulation ran on the placed netlist of
+`trial_2`, before `mvp_bytes` existed; the four-state run on the current RTL.
+The block is flat, so there is no timing across a hierarchy to add.
 
 Open items:
 
-- Detailed routing: the first pass left 30,695 markers on M2 and took 45
-  minutes (`runs/trial_3_route.rst`), so there is no GDS yet and the full
-  sign-off run in both modes has not been made.
-- 7,170 hold buffers after the clock tree, mostly behind input ports and on
-  scan-in paths.
-- Hand-off views (`make views`) have been written from the placed database
-  only, as a test of the script.
+- Detailed routing does not converge in the session's time. On the
+  pre-review netlist (`pass_1`) it went from 30,695 markers to 7,381 in three
+  iterations of about an hour each, mostly on M2, and was stopped
+  (`runs/pass_1_route.rst`). On the current one (`pass_2`) delay cells for
+  hold and M2 held back in global route cut the first iteration's markers to
+  24,271. The cells crowd a strip at the east edge, where the match-vector
+  capture registers and their hold cells sit (93% to 100% in 5 um bins).
+  Without a routed database there is no GDS, no full sign-off run in either
+  mode, no hand-off views from a final database, and no scan shift of a
+  final netlist.
+- The slot clock gates sit on their own branch of the tree about 170 ps
+  ahead of the registers, which costs the enable check; repair aims 20 ps
+  beyond zero to hold it.
 - The four-state run in Icarus takes the else branch of an `if` on an unknown
-  condition, so a lost reset behind such an `if` can pass it (seen with the
-  ring node's `waiting` flag). The mutant check's lost-reset mutants cover
-  that case in the testbench.
+  condition, so a lost reset behind such an `if` can pass it. The mutant
+  check's lost-reset mutants cover that case in the testbench.
+- The locked limits give `cells = 100000`, while the requirements plan about
+  50,000 cells; the design is at 50,810, so nothing fails under either.
 
 ## Building
 
