@@ -63,3 +63,24 @@ hold buffers and the stock layer use:
    Recheck             12      0   3076      0   1835      0    568      0    136      0     57      0      9
    Short                0      1   1337     33    307     19    512     35    137     14    110      9      1
    eolKeepOut           0      0   8958      0    775      0   1107      0    144      0     21      0     33
+
+The second iteration left 5,160 markers after 54 minutes, against 8,836 in
+``pass_1``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5160.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      1      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    100      0     65      0      7      0      5
+   EOL                  0    439      0     73      0     82      0      7      0      1      0
+   Metal Spacing      132    102      0    543      0    124      0     18      0      1      0
+   Recheck              3    140      0     80      0     11      0      1      0      0      0
+   Short                0    271      8    130      1    104      2     10      0      1      0
+   eolKeepOut           0   2043      0    252      0    360      0     39      0      3      0
+
+The ``base`` route was stopped there, since at about an hour an iteration it
+could not finish within the session. The copy ``pass2q`` runs the same first
+two iterations on 7 threads and then writes its database with the markers
+left, so that fill, the final report, the GDS and the sign-off command can
+run on it.
