@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture views signoff
+.PHONY: all test lock ci clean shape-check vt-check picture census views signoff
 
 all: test
 
@@ -34,13 +34,24 @@ vt-check: synth
 	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
 	! python3 scripts/vt_share.py tests/cases/slvt_heavy.v
 
-# the layout picture of the README, drawn from the placed database
+# the layout picture of the README, drawn from the placed database; give
+# PICTURE_ODB, PICTURE_MARKERS (a detailed-route marker report) and PICTURE_PNG
+# to draw a routed database with its markers
 PYTHON_EXE ?= python3
-picture: place
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE_PNG ?= runs/placed.png
+PICTURE_MARKERS ?=
+picture: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(PICTURE_ODB)),place)
 	mkdir -p build/picture
-	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=build/picture/boxes.txt \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt \
 	  openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
-	$(PYTHON_EXE) scripts/layout_picture.py --boxes build/picture/boxes.txt --png runs/placed.png --width 640
+	$(if $(PICTURE_MARKERS),python3 scripts/route_markers.py --report $(PICTURE_MARKERS) --boxes build/picture/boxes.txt --edge 205)
+	$(PYTHON_EXE) scripts/layout_picture.py --boxes build/picture/boxes.txt --png $(PICTURE_PNG) --width 640
+
+# cell utilization in 5 um bins of a database, by default the global route
+CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+census:
+	CENSUS_ODB=$(CENSUS_ODB) openroad -no_init -exit scripts/bin_census.tcl
 
 # hand-off views: abstract, netlist and pin order, then Liberty one corner to a session
 VIEWS_DIR := $(abspath build/views)

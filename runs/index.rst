@@ -97,6 +97,17 @@ otherwise. A dash means that the stage was not reached.
      - 24,271 after the first iteration
      - 57% with the macros
      - ``pass_2.rst``
+   * - ``trial_6``
+     - ``6faa660``, one site of padding
+     - global route; detailed route in progress
+     - -
+     - +20.3
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 57% with the macros
+     - ``trial_6_padding.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)
