@@ -75,6 +75,8 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # detailed route
+# The RTL's clock gates are RVT cells, whose gaps need RVT fillers as well.
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
