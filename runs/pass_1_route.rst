@@ -40,15 +40,15 @@ After iteration 2, M2 still held most of them:
    Short                0    466     17    235      4    214      2     15      0      3      0      0
    eolKeepOut           0   2787      0    443      0    692      0     63      0     12      0      3
 
-**Crowding at the east edge.** A census of the global-routed database in 5 um
-bins (``make census``) gives a median cell utilization of 55%, and the column at the east edge
-(x 210 to 215 um) reaches 97% to 99% in its five fullest bins. The 11 um strip along the east edge holds 3,149 buffers (hold buffers
-and the port buffers) and 466 scan flops, because the ``mv*`` capture
-registers sit at their pins, and each of their inputs, and the scan paths
-between them, took hold buffers. The same column had overflowed in a global
-route of ``trial_3`` with M2 and M3 held back. With delay cells (``pass_2``)
-the strip still holds 1,026 delay cells and 489 scan flops and reaches 93% to
-100%.
+**Crowding.** A census of the global-routed database in 5 um bins
+(``make census``) gives a median cell utilization of 55%, and the column at the
+east edge (x 210 to 215 um) reaches 97% to 99% in its five fullest bins. The
+strip holds 3,149 buffers (hold buffers and the port buffers) and 466 scan
+flops, because the ``mv*`` capture registers sit at their pins and each of
+their inputs, and the scan paths between them, took hold buffers. This run
+wrote no marker report, so where its markers lay is not known. Those of
+``pass_2`` after the same number of iterations lie mostly elsewhere (see its
+record).
 
 Not run: fill, final report, GDS and the sign-off command, since the run wrote
 no routed database.

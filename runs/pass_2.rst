@@ -84,3 +84,30 @@ could not finish within the session. The copy ``pass2q`` runs the same first
 two iterations on 7 threads and then writes its database with the markers
 left, so that fill, the final report, the GDS and the sign-off command can
 run on it.
+
+**Where the markers are.** The marker report of ``pass2q`` after its second
+iteration (``scripts/route_markers.py``):
+
+.. code-block:: text
+
+   MARKERS 5160
+   KIND Lef58EolKeepOut          M2   2043
+   KIND Metal Spacing            M3   543
+   KIND Lef58SpacingEndOfLine    M2   439
+   KIND Lef58EolKeepOut          M4   360
+   KIND Short                    M2   271
+   BIN x 60-65 y 70-75 61
+   BIN x 50-55 y 70-75 60
+   BIN x 90-95 y 75-80 60
+   BIN x 65-70 y 70-75 57
+   BIN x 75-80 y 70-75 56
+   BINS with markers 408, half of the markers in the 81 fullest
+   EAST x >= 205 um: 263 (5.1%)
+
+The crowded strip at the east edge holds only 5% of them. They spread over
+408 bins, and the fullest lie in a band at y 70 to 80 um, x 40 to 95 um. There
+the forwarding buffer's storage and read multiplexers (AO22, AO21 and NOR2
+cells) stand at 65% cell utilization beside 127 BUFx12 clock buffers of the
+slot clock gates' branches. The markers follow the dense logic in general,
+so the next run lowers utilization everywhere (``trial_6``) rather than at
+one edge.

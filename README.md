@@ -68,9 +68,10 @@ Open items:
   iterations of about an hour each, mostly on M2, and was stopped
   (`runs/pass_1_route.rst`). On the current one (`pass_2`) delay cells for
   hold and M2 held back in global route cut the first iteration's markers to
-  24,271. The cells crowd a strip at the east edge, where the match-vector
-  capture registers and their hold cells sit (93% to 100% in 5 um bins).
-  Without a routed database there is no GDS, no full sign-off run in either
+  24,271 and the second's to 5,160. The markers spread over the dense logic,
+  most of all the forwarding buffer's read multiplexers. One site of padding
+  on every cell (`trial_6`) lowers the median bin utilization from 56% to 49%;
+  its detailed route is not finished. Without a routed database there is no GDS, no full sign-off run in either
   mode, no hand-off views from a final database, and no scan shift of a
   final netlist.
 - The slot clock gates sit on their own branch of the tree about 170 ps
