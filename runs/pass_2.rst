@@ -104,10 +104,13 @@ iteration (``scripts/route_markers.py``):
    BINS with markers 408, half of the markers in the 81 fullest
    EAST x >= 205 um: 263 (5.1%)
 
+.. image:: routed_pass_2.png
+
 The crowded strip at the east edge holds only 5% of them. They spread over
 408 bins, and the fullest lie in a band at y 70 to 80 um, x 40 to 95 um. There
 the forwarding buffer's storage and read multiplexers (AO22, AO21 and NOR2
 cells) stand at 65% cell utilization beside 127 BUFx12 clock buffers of the
-slot clock gates' branches. The markers follow the dense logic in general,
-so the next run lowers utilization everywhere (``trial_6``) rather than at
-one edge.
+slot clock gates' branches. The markers follow the dense logic in general.
+The placer packed the western half to its target density of 60% and left
+areas in the north-east empty, so the next run lowers utilization everywhere
+(``trial_6``) rather than at one edge.

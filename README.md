@@ -9,11 +9,14 @@ ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
 `fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
 way).
 
-![Placed layout](runs/placed.png)
+![Routed layout with the router's markers](runs/routed_pass_2.png)
 
-*Placed layout (run `trial_2`, drawn by `make picture`): the eight SRAMs in mirrored pairs on the south
-edge, with routing channels (hatched) between the pin sides, and the standard
-cells above them.*
+*Routed layout of run `pass_2` after two detailed-route iterations (variant
+`pass2q`, drawn by `make picture` with its marker report): the eight SRAMs in
+mirrored pairs on the south edge with routing channels (hatched) between
+them, the standard cells above them, and the 5,160 markers left by the router
+in red. The markers gather in the western half, where the forwarding buffer
+is packed, while areas in the north-east stay empty.*
 
 ## Status
 
