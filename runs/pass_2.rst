@@ -114,3 +114,16 @@ slot clock gates' branches. The markers follow the dense logic in general.
 The placer packed the western half to its target density of 60% and left
 areas in the north-east empty, so the next run lowers utilization everywhere
 (``trial_6``) rather than at one edge.
+
+**Fill, final report and GDS.** ``pass2q`` wrote its routed database with the
+markers left, and the flow then placed fillers, filled metal, extracted the
+parasitics and merged the GDS (commit ``6a95965``, which adds the RVT fillers
+that filler placement needed beside the clock gates). The flow's final report
+on its own extraction:
+
+.. code-block:: text
+
+   FINAL WC max worst slack 48.1, tns 0.0
+   FINAL WC min worst slack 8.3, tns 0.0
+   FINAL BC max worst slack 218.3, tns 0.0
+   FINAL BC min worst slack -4.4, tns -7.4
