@@ -87,19 +87,30 @@ otherwise. A dash means that the stage was not reached.
      - 7,230.6
      - ``pass_1_route.rst``
    * - ``pass_2``
-     - ``6475ede``
-     - global route; detailed route in progress
+     - ``6475ede``, ``6a95965``
+     - GDS after two detailed-route iterations (variant ``pass2q``)
      - 55,810
-     - +26.3
+     - +48.1 (flow's final report)
      - 0
-     - +10.0
+     - -4.4 at FF
      - 0
-     - 24,271 after the first iteration
+     - 5,160 router markers
      - 57% with the macros
      - ``pass_2.rst``
+   * - ``pass_2_signoff``
+     - ``6a95965``
+     - full sign-off run on the ``pass_2`` GDS, both modes
+     - 50,802 synthesized
+     - +71.0
+     - 0
+     - -4.4 at FF, 2 endpoints
+     - -
+     - 202 deck markers, 284 shorts
+     - 7,186.2
+     - ``pass_2_signoff.rst``
    * - ``trial_6``
      - ``6faa660``, one site of padding
-     - global route; detailed route in progress
+     - global route; detailed route started
      - -
      - +20.3
      - 0

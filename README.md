@@ -31,9 +31,14 @@ freeze and is fixed in the floorplan generator (see *Specification*, section
 Floorplan).
 
 The testbench, the flow through placement and CI pass. The current RTL has
-been placed, its clock tree built and its nets routed globally (run
-`pass_2`), but detailed routing has not converged on this design yet, so the
-block is **not signed off**: see Open items.
+been taken to a GDS (run `pass_2`), and the sign-off command has run on it in
+both modes with every check (run `pass_2_signoff`): **SIGNOFF FAIL, not
+signed off**. Detailed routing was stopped after two of its iterations with
+5,160 markers left, and routing, DRC, LVS (shorts), two hold endpoints at FF
+and a few slews fail on that account; the scan ports lack port buffers and no
+figure record exists yet. Each failing item is a row of `signoff/pending`
+with its figure. The other 23 checks passed, among them the bench and
+gate-level runs, equivalence, crossings, clocks, power and IR drop.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,13 +49,15 @@ block is **not signed off**: see Open items.
 | Setup at SS, 5% OCV, placed | WNS at least -59 ps (placement target) | +144.8 ps, TNS 0 | `trial_2` |
 | Setup and hold after the tree, estimated wires | 0 ps | setup +21.0 ps, hold +10.0 ps | `pass_2` |
 | Setup and hold at global route, estimated wires | 0 ps | setup +26.3 ps, hold +10.0 ps, no overflow | `pass_2` |
-| Setup and hold at SS and FF, routed and extracted | 0 ps | not measured: detailed routing not finished | `pass_2` |
-| Port registers against the mean clock arrival | within 30 ps | -4 to +22 ps at SS, -4 to +17 ps at FF (global route) | `trial_3`, `make clock-report` |
+| Setup and hold at SS, TT and FF, extracted, both modes | 0 ps | setup +71.0 ps; hold -4.4 ps at FF on 2 endpoints (unfinished route) | `pass_2_signoff` |
+| Clock latency, skew, port skew (SS) | ports within 30 ps of the mean | 302.5 ps, 63.6 ps, 35.0 ps; clock check passed | `pass_2_signoff` |
+| Power at TT, `workload` run | none set | 42.39 mW (SRAMs 29.11 mW) | `pass_2_signoff` |
 | SLVT share | at most 35% | 14.9% synthesized, 9.5% placed | `trial_2` |
 | Outline | 2:1 at 54% utilization | 218.16 x 109.08 um die, 54.0% | `trial_2`, frozen |
 | Core width | at least 200 um | 213.84 um | `trial_2`, frozen |
 | Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
-| Static IR drop | 3% per rail | not run | |
+| Static IR drop | 3% per rail | 0.71% (4.96 mV), supplies at the M9 pins | `pass_2_signoff` |
+| Routing, DRC, LVS | clean | 5,160 router markers, 202 deck markers, 284 shorts | `pass_2_signoff` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` |
 | Scan shift, 17 chains | every chain | 5,998 flops, 0 mismatches | `make scan-shift` on `trial_2` |
@@ -60,23 +67,30 @@ The bench, coverage and mutant figures come from `make test` at commit
 `6475ede` (CI on a clean clone, all six steps passed); the placement figures
 from run `trial_2` (`runs/trial_2_placement.rst`); the clock-tree and
 global-route figures from run `pass_2` (`runs/pass_2.rst`), whose synthesis
-gave 50,810 cells. The scan-shift simulation ran on the placed netlist of
+gave 50,810 cells; the routed, extracted and layout figures from the sign-off
+run `pass_2_signoff` on its GDS (`runs/pass_2_signoff.rst`), which counts
+50,802 synthesized cells by its own rule. The scan-shift simulation ran on the placed netlist of
 `trial_2`, before `mvp_bytes` existed; the four-state run on the current RTL.
 The block is flat, so there is no timing across a hierarchy to add.
 
 Open items:
 
-- Detailed routing does not converge in the session's time. On the
-  pre-review netlist (`pass_1`) it went from 30,695 markers to 7,381 in three
+- Detailed routing does not converge within a session. On the pre-review
+  netlist (`pass_1`) it went from 30,695 markers to 7,381 in three
   iterations of about an hour each, mostly on M2, and was stopped
   (`runs/pass_1_route.rst`). On the current one (`pass_2`) delay cells for
   hold and M2 held back in global route cut the first iteration's markers to
   24,271 and the second's to 5,160. The markers spread over the dense logic,
   most of all the forwarding buffer's read multiplexers. One site of padding
-  on every cell (`trial_6`) lowers the median bin utilization from 56% to 49%;
-  its detailed route is not finished. Without a routed database there is no GDS, no full sign-off run in either
-  mode, no hand-off views from a final database, and no scan shift of a
-  final netlist.
+  on every cell (`trial_6`) lowers the median bin utilization from 56% to
+  49%; its detailed route is not finished. The GDS of `pass_2` was written
+  with the markers left, so routing, DRC and LVS fail, and the hold and slew
+  misses are measured on an unfinished route.
+- The scan ports need port buffers after stitching (`electrical:port_buffers`).
+- `runs/signoff.csv` is written with `--record` from the first run on a clean
+  route.
+- Hand-off views and the scan-shift simulation have not been made from a
+  final database; `make views` was tried on a placed one only.
 - The slot clock gates sit on their own branch of the tree about 170 ps
   ahead of the registers, which costs the enable check; repair aims 20 ps
   beyond zero to hold it.
