@@ -53,7 +53,8 @@ CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 census:
 	CENSUS_ODB=$(CENSUS_ODB) openroad -no_init -exit scripts/bin_census.tcl
 
-# hand-off views: abstract, netlist and pin order, then Liberty one corner to a session
+# hand-off views: abstract, netlist and pin order, then Liberty one corner to a
+# session on the sign-off run's parasitics, which are copied with the SDC
 VIEWS_DIR := $(abspath build/views)
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT)/milarite_stlf/parasitics)
@@ -63,12 +64,14 @@ views:
 	  VIEWS_KIND=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_wc CORNERS=WC \
 	  VIEWS_KIND=timing VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/slow.spef
+	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/SS.spef
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_bc CORNERS=BC \
 	  VIEWS_KIND=timing VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/fast.spef
+	  VIEWS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_DIR)/FF.spef
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS_DIR)/
-	if [ -f $(FLOW_RESULTS)/6_final.gds ]; then cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/milarite_stlf.gds; fi
+	cp $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_DIR)/milarite_stlf_ss.spef
+	cp $(VIEWS_SPEF_DIR)/FF.spef $(VIEWS_DIR)/milarite_stlf_ff.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/milarite_stlf.gds
 
 # the whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks
 signoff: finish
