@@ -81,5 +81,21 @@ The scan ports reach flops without a port buffer because the chains are
 stitched after global placement, when the flow has already buffered the
 ports, so the stitching script must insert them.
 
-Not run: the project's own scripts of ``make signoff`` on this database (scan
-shift of the final netlist, four-state run, floorplan check, views).
+**Scan shift.** ``make scan-shift`` on the final netlist of ``pass2q``, with
+the chain list of the ``pass_2`` placement, traced all 17 chains (6,036 flops,
+no inverter left over) and shifted 2,048 bits through each in Verilator:
+
+.. code-block:: text
+
+   CHAIN 16 clock ring_clk length 122 expected 122 inverted 0 expected 0 mismatches 0 of 2048 ok
+   SCAN PASS at 51226000 ps
+   build 571 s, shift 43.7 s
+
+**Views.** ``make views FLOW_VARIANT=pass2q VIEWS_SPEF_DIR=build/signoff/pass2q/parasitics``
+wrote the abstract LEF, the netlist, the pin order (1,203 pins), one Liberty
+view per corner (each in its own session, on the sign-off run's SS and FF
+parasitics), both SDC files, both SPEF files and the GDS. They describe an
+unfinished route and are not for hand-off.
+
+Not run on this database: the four-state run (it reads the RTL, and passes
+there), the floorplan check and the rest of ``make signoff``.

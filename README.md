@@ -60,7 +60,7 @@ gate-level runs, equivalence, crossings, clocks, power and IR drop.
 | Routing, DRC, LVS | clean | 5,160 router markers, 202 deck markers, 284 shorts | `pass_2_signoff` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make test` |
-| Scan shift, 17 chains | every chain | 5,998 flops, 0 mismatches | `make scan-shift` on `trial_2` |
+| Scan shift, 17 chains | every chain | 6,036 flops, 0 mismatches | `make scan-shift` on the final netlist of `pass_2` |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
 The bench, coverage and mutant figures come from `make test` at commit
@@ -69,8 +69,8 @@ from run `trial_2` (`runs/trial_2_placement.rst`); the clock-tree and
 global-route figures from run `pass_2` (`runs/pass_2.rst`), whose synthesis
 gave 50,810 cells; the routed, extracted and layout figures from the sign-off
 run `pass_2_signoff` on its GDS (`runs/pass_2_signoff.rst`), which counts
-50,802 synthesized cells by its own rule. The scan-shift simulation ran on the placed netlist of
-`trial_2`, before `mvp_bytes` existed; the four-state run on the current RTL.
+50,802 synthesized cells by its own rule. The scan-shift simulation ran on the final netlist of `pass_2`; the
+four-state run on the current RTL.
 The block is flat, so there is no timing across a hierarchy to add.
 
 Open items:
@@ -89,8 +89,9 @@ Open items:
 - The scan ports need port buffers after stitching (`electrical:port_buffers`).
 - `runs/signoff.csv` is written with `--record` from the first run on a clean
   route.
-- Hand-off views and the scan-shift simulation have not been made from a
-  final database; `make views` was tried on a placed one only.
+- The hand-off views have been written from the `pass_2` database with the
+  sign-off parasitics, but that route is unfinished, so they are not for
+  hand-off.
 - The slot clock gates sit on their own branch of the tree about 170 ps
   ahead of the registers, which costs the enable check; repair aims 20 ps
   beyond zero to hold it.
