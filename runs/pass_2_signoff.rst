@@ -82,8 +82,8 @@ stitched after global placement, when the flow has already buffered the
 ports, so the stitching script must insert them.
 
 **Scan shift.** ``make scan-shift`` on the final netlist of ``pass2q``, with
-the chain list of the ``pass_2`` placement, traced all 17 chains (6,036 flops,
-no inverter left over) and shifted 2,048 bits through each in Verilator:
+the chain list of the ``pass_2`` placement, traced all 17 chains (6,036 flops)
+and shifted 2,048 bits through each in Verilator:
 
 .. code-block:: text
 
