@@ -34,8 +34,15 @@ set east [expr {int(([[$block getCoreArea] xMax] / double($dbu) - $bin / 2.0) / 
 set rows [lsort -real -decreasing -index 0 $rows]
 set count [llength $rows]
 puts [format "CENSUS bins %d of %.0f um, median utilization %.2f" $count $bin [lindex $rows [expr {$count / 2}] 0]]
-puts "CENSUS over 0.9: [llength [lsearch -all -real -index 0 -exact [lmap row $rows {list [expr {[lindex $row 0] > 0.9 ? 1.0 : 0.0}]}] 1.0]]"
-puts "CENSUS over 0.8: [llength [lsearch -all -real -index 0 -exact [lmap row $rows {list [expr {[lindex $row 0] > 0.8 ? 1.0 : 0.0}]}] 1.0]]"
+foreach limit {0.9 0.8} {
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 0] > $limit} {
+      incr over
+    }
+  }
+  puts "CENSUS over $limit: $over"
+}
 foreach row [lrange $rows 0 4] {
   lassign $row value key count_pins
   puts [format "CENSUS fullest x %.0f y %.0f: %.2f, %d pins" [expr {[lindex $key 0] * $bin}] [expr {[lindex $key 1] * $bin}] $value $count_pins]
