@@ -110,13 +110,13 @@ otherwise. A dash means that the stage was not reached.
      - ``pass_2_signoff.rst``
    * - ``trial_6``
      - ``6faa660``, one site of padding
-     - global route; detailed route started
+     - first detailed-route iteration
      - -
      - +20.3
      - 0
      - +10.0
      - 0
-     - -
+     - 21,304 after the first iteration
      - 57% with the macros
      - ``trial_6_padding.rst``
    * - ``freeze_ci``

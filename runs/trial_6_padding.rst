@@ -42,3 +42,21 @@ detailed router room between the pins of neighbouring cells.
      - 0
 
 The bins were counted on the global-routed databases by ``make census``.
+
+**Detailed route.** The first iteration, on 4 threads, left 21,304 markers
+against 24,271 without padding, 12% fewer, with M2 end-of-line keep-out still
+the largest group (8,112 against 8,958):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21304.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    199      0    140      0     43      0      3      0
+   EOL                  0   1366      0    145      0    148      0      7      0      3      0      0
+   Metal Spacing      254    428      0    941      0    502      0     71      0     40      0      0
+   Recheck             11   2787      0   1645      0    645      0    159      0     57      0      5
+   Short                0   1175     31    295     13    414     19    100     10     90     11      0
+   eolKeepOut           0   8112      0    567      0    802      0     48      0     18      0      0
+
+Padding alone is a weak lever on these markers. The route was stopped in
+its second iteration.
