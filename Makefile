@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture census views signoff
+.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells views signoff
 
 all: test
 
@@ -52,6 +52,14 @@ picture: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(PICTURE_ODB)),place)
 CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 census:
 	CENSUS_ODB=$(CENSUS_ODB) openroad -no_init -exit scripts/bin_census.tcl
+
+# router markers of one layer by the master of the cell under them
+MARKER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
+MARKER_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
+MARKER_LAYER ?= M2
+marker-cells:
+	MARKER_ODB=$(MARKER_ODB) MARKER_REPORT=$(MARKER_REPORT) MARKER_LAYER=$(MARKER_LAYER) \
+	  openroad -no_init -exit scripts/marker_cells.tcl
 
 # hand-off views: abstract, netlist and pin order, then Liberty one corner to a
 # session on the sign-off run's parasitics, which are copied with the SDC

@@ -127,3 +127,21 @@ on its own extraction:
    FINAL WC min worst slack 8.3, tns 0.0
    FINAL BC max worst slack 218.3, tns 0.0
    FINAL BC min worst slack -4.4, tns -7.4
+
+**Which cells.** ``make marker-cells FLOW_VARIANT=pass2q`` counts the M2
+markers by the master of the cell under them. Two thirds lie on AO221x1
+cells, which make 4.3% of the cells:
+
+.. code-block:: text
+
+   MARKERS M2 2996
+   MASTER AO221x1      markers  2032 cells   2402 ( 4.3% of cells),  84.6 markers per 100 cells
+   MASTER SDFHx1       markers   198 cells   6038 (10.8% of cells),   3.3 markers per 100 cells
+   MASTER AO32x1       markers   181 cells    536 ( 1.0% of cells),  33.8 markers per 100 cells
+   MASTER AO22x1       markers   172 cells   4314 ( 7.7% of cells),   4.0 markers per 100 cells
+   MASTER AO21x1       markers   145 cells   5720 (10.2% of cells),   2.5 markers per 100 cells
+
+The router cannot reach the pins of AO221x1 without breaking M2's end-of-line
+keep-out, and the forwarding buffer's read multiplexers map to it, which is
+why the markers gather there. Barring AO221x1 (and AO32x1) from synthesis and
+repair is the next change; ``trial_7`` tries AO221x2 in its place.
