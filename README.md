@@ -83,7 +83,9 @@ Open items:
   24,271 and the second's to 5,160. The markers spread over the dense logic,
   most of all the forwarding buffer's read multiplexers. One site of padding
   on every cell (`trial_6`) lowers the median bin utilization from 56% to
-  49% but the first iteration's markers only by 12% (21,304). The GDS of `pass_2` was written
+  49% but the first iteration's markers only by 12% (21,304). Two thirds
+  of the M2 markers sit on AO221x1 cells, 4.3% of the cells
+  (`make marker-cells`), so barring that cell is the next change. The GDS of `pass_2` was written
   with the markers left, so routing, DRC and LVS fail, and the hold and slew
   misses are measured on an unfinished route.
 - The scan ports need port buffers after stitching (`electrical:port_buffers`).
