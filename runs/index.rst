@@ -119,6 +119,17 @@ otherwise. A dash means that the stage was not reached.
      - 21,304 after the first iteration
      - 57% with the macros
      - ``trial_6_padding.rst``
+   * - ``trial_7``
+     - ``fddbbc9``, AO221x2 swapped in
+     - first detailed-route iteration
+     - -
+     - +25.8
+     - 0
+     - +10.0
+     - 0
+     - 23,448 after the first iteration
+     - -
+     - ``trial_7_ao221.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)
