@@ -58,7 +58,9 @@ MARKER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
 MARKER_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
 MARKER_LAYER ?= M2
 marker-cells:
-	MARKER_ODB=$(MARKER_ODB) MARKER_REPORT=$(MARKER_REPORT) MARKER_LAYER=$(MARKER_LAYER) \
+	mkdir -p build/markers
+	python3 scripts/route_markers.py --report $(MARKER_REPORT) --centres build/markers/centres.txt
+	MARKER_ODB=$(MARKER_ODB) MARKER_CENTRES=build/markers/centres.txt MARKER_LAYER=$(MARKER_LAYER) \
 	  openroad -no_init -exit scripts/marker_cells.tcl
 
 # hand-off views: abstract, netlist and pin order, then Liberty one corner to a

@@ -24,18 +24,15 @@ foreach inst [$block getInsts] {
 # markers of one layer, by the masters of the cells that hold their centre
 set hits [dict create]
 set markers 0
-set report [open $::env(MARKER_REPORT)]
-while {[gets $report line] >= 0} {
-  if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
-        $line -> x1 y1 x2 y2 layer]} {
-    continue
-  }
+set centres [open $::env(MARKER_CENTRES)]
+while {[gets $centres line] >= 0} {
+  lassign $line layer x_um y_um
   if {$layer ne $layer_wanted} {
     continue
   }
   incr markers
-  set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
-  set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  set x [expr {round($x_um * $dbu)}]
+  set y [expr {round($y_um * $dbu)}]
   set found {}
   foreach column [list [expr {$x / $dbu - 1}] [expr {$x / $dbu}]] {
     foreach row [list [expr {$y / $dbu - 1}] [expr {$y / $dbu}]] {
@@ -57,9 +54,9 @@ while {[gets $report line] >= 0} {
     dict incr hits $name
   }
 }
-close $report
+close $centres
 if {!$markers} {
-  error "marker_cells: no $layer_wanted markers in $::env(MARKER_REPORT)"
+  error "marker_cells: no $layer_wanted markers in $::env(MARKER_CENTRES)"
 }
 
 set total 0

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--bin", type=float, default=5.0, help="bin size in um")
     parser.add_argument("--boxes", help="append marker boxes (1 um squares, database units of 1 nm) to this file")
     parser.add_argument("--edge", type=float, help="x in um from which markers count as the east strip")
+    parser.add_argument("--centres", help="write each marker's layer and centre in um to this file")
     args = parser.parse_args()
 
     markers = read_markers(args.report)
@@ -55,6 +56,11 @@ def main():
     if args.edge is not None:
         east = sum(1 for _, _, x1, _, x2, _ in markers if (x1 + x2) / 2 >= args.edge)
         print(f"EAST x >= {args.edge:g} um: {east} ({100.0 * east / len(markers):.1f}%)")
+
+    if args.centres:
+        with open(args.centres, "w") as handle:
+            for _, layer, x1, y1, x2, y2 in markers:
+                handle.write(f"{layer} {(x1 + x2) / 2:.4f} {(y1 + y2) / 2:.4f}\n")
 
     if args.boxes:
         with open(args.boxes, "a") as handle:

@@ -14,16 +14,10 @@ if {$::env(VIEWS_KIND) eq "timing"} {
   # at the next level look better than it is, so the drive is taken off for the views.
   set_drive 0 [all_inputs]
 
-  # a database before routing has no extraction, and its views use estimates
-  if {$::env(VIEWS_SPEF) ne ""} {
-    if {![file exists $::env(VIEWS_SPEF)]} {
-      error "views: no parasitics at $::env(VIEWS_SPEF)"
-    }
-    read_spef $::env(VIEWS_SPEF)
-  } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+  if {![file exists $::env(VIEWS_SPEF)]} {
+    error "views: no parasitics at $::env(VIEWS_SPEF)"
   }
+  read_spef $::env(VIEWS_SPEF)
   set corner [string tolower $::env(CORNERS)]
   write_timing_model -library_name milarite_stlf_$corner $out/milarite_stlf_$corner.lib
   exit
