@@ -8,6 +8,11 @@ freeze. All fourteen are fixed in the current design. The last column names the 
 fix. The message and pipeline models are described in *Protocol models*, and
 the testbench runs in *Verification*.
 
+Each high finding that a change to the RTL, the macro model or the vector
+generator can bring back has a planted fault in ``tests/faults``, named in the
+last column. The sign-off fault check applies it to a copy of the project and
+expects the check that the sign-off configuration names for it to fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 33 30 24
@@ -29,7 +34,8 @@ the testbench runs in *Verification*.
        flushed store after the flush cycle.
      - ``messages_store.m``. Bench run ``flush`` (flush and data in one
        cycle and in consecutive cycles). The testbench's assertion of the LSQ
-       rule on its own stimulus.
+       rule on its own stimulus. Planted fault
+       ``r1_flush_misses_captured_data``.
    * - R2
      - high
      - The kit's model of ``fakeram_256x64`` ORs a write into the old word. A
@@ -40,7 +46,8 @@ the testbench runs in *Verification*.
        macro's model in the sign-off configuration and used in every
        simulation. ``ce_in`` is asserted only for a lookup or a write.
      - Bench run ``training`` (distance 2 retrained to 1). The four-state
-       Icarus run is not written yet.
+       Icarus run (``make xcheck``) for the initialization sweep. Planted
+       fault ``r2_macro_model_ors_writes``.
    * - R3
      - high
      - A ring read is half-way through the handshake when a core reset is
@@ -54,8 +61,12 @@ the testbench runs in *Verification*.
        After a core reset the core side waits to see the request low. The
        response register is not reset. A request that meets an open access is
        passed on with its retry bit set.
-     - Bench runs ``core_reset`` and ``ring_reset``. The sign-off crossing
-       check has not run yet.
+     - Bench runs ``core_reset`` and ``ring_regs``, which fail with the
+       planted fault ``r3_ring_side_ignores_core_ready``; ``ring_reset``
+       passes with it. The sign-off crossing check (run ``pass_2_signoff``).
+       The core side's wait for the request to fall after a reset is not
+       reached by any bench run, because the initialization sweep holds
+       core-ready low for longer.
    * - R4
      - high
      - The data of store 13 arrives four cycles after that of store 45, which
@@ -69,6 +80,8 @@ the testbench runs in *Verification*.
      - Bench runs ``store_order`` and ``flush`` (slot-mates flushed
        without data, then the index reused; a full queue retired in one
        cycle). ``messages_store.m``, which also found the head jump of S.
+       Planted fault ``r4_no_age_guard`` (the age guard only), which
+       ``store_order`` and ``random_b`` catch and ``flush`` does not.
    * - R5
      - medium
      - A hot load in a loop misses on pipe 0 six cycles running. All six
@@ -113,7 +126,10 @@ the testbench runs in *Verification*.
        gap of at least 16 um and ends of at least 5 um, so the core is at
        least 200 um wide. The cell-area estimate was corrected.
      - ``make floorplan-check`` in CI (core 213.84 um wide in run
-       ``trial_2``). Tap check of ``signoff run --early`` in CI.
+       ``trial_2``). Tap check of ``signoff run --early`` in CI. No planted
+       fault, because the hazard lies in the outline that the floorplan
+       generator fixes, not in the RTL, and the check reads a globally placed
+       database.
    * - R9
      - high
      - L3 with tail minus distance, the slot decode, the select fanout, the
@@ -125,7 +141,9 @@ the testbench runs in *Verification*.
        data. Store data is captured at the west edge and written one cycle
        later.
      - Stage estimates in *Specification*, section Timing budgets. Run
-       ``trial_2``: placed WNS +144.8 ps at SS.
+       ``trial_2``: placed WNS +144.8 ps at SS. No planted fault, because
+       moving the logic back into L3 keeps every output cycle-exact, so only
+       timing on a placed design would show it.
    * - R10
      - medium
      - The LSQ group has 16W + 66 pins, 834 at W = 48. That is more than one
@@ -144,7 +162,10 @@ the testbench runs in *Verification*.
        ``mvp_far`` bit set. Its verdict is replay, and training treats it as
        unpredictable.
      - Bench run ``training`` (the case itself, and every size at every
-       offset). ``verdict.m``.
+       offset). ``verdict.m``. Planted fault ``r11_crossing_without_far``
+       in the generator's LSQ, because the block cannot see a crossing. The
+       generator's check of stale bytes stops it while the training run is
+       written.
    * - R12
      - high
      - Four 2-byte stores fill 0x1000 to 0x1007 and a 2-byte load reads
@@ -156,7 +177,7 @@ the testbench runs in *Verification*.
        the far bits and the training sources count only those bytes, and the
        rotation still comes from the store's whole match column.
      - Bench run ``training`` and the random runs (loads of every size and
-       offset). ``verdict.m``.
+       offset). ``verdict.m``. Planted fault ``r12_every_byte_read``.
    * - R13
      - high
      - A ring read is taken off the ring, and the core is reset before the
@@ -166,7 +187,7 @@ the testbench runs in *Verification*.
        response, sent under the same output rule as a normal response.
      - Bench run ``core_reset`` (reset at many points after a read is taken,
        with a flit in every ring cycle). The generator's ring check of every
-       run.
+       run. Planted fault ``r13_abandon_unanswered``.
    * - R14
      - high
      - A response is due while upstream sends a flit for another node in
@@ -179,4 +200,5 @@ the testbench runs in *Verification*.
      - Bench run ``ring_regs`` (a flit in every ring cycle while reads are
        answered) and the ring check of every run: every passing flit leaves
        once and in order within two ring cycles, and every request is
-       answered within five.
+       answered within five. Planted fault
+       ``r14_flit_behind_response_lost``.

@@ -45,3 +45,37 @@ scheme = "qualified"
 from = ["u_ring_node.response_data"]
 to = ["u_ring_node.waiting_data"]
 reason = "held by the core side while ack is high; the ring side loads it only at an edge where the synchronized ack is high"
+
+[[fault]]
+patch = "tests/faults/r1_flush_misses_captured_data.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+patch = "tests/faults/r2_macro_model_ors_writes.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/r3_ring_side_ignores_core_ready.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r4_no_age_guard.patch"
+fails = "bench:run/test=store_order"
+
+[[fault]]
+name = "r11_crossing_without_far"
+patch = "tests/faults/r11_crossing_without_far.patch"
+command = "make vectors"
+says = "keeps stale lanes"
+
+[[fault]]
+patch = "tests/faults/r12_every_byte_read.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/r13_abandon_unanswered.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r14_flit_behind_response_lost.patch"
+fails = "bench:run/test=ring_regs"

@@ -140,3 +140,4 @@ only what changed.
 | `doc/` | Specification, interface, bank map, review, integration notes, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must reject |
+| `tests/faults/` | Planted faults of the high review findings, which the sign-off fault check must catch |
