@@ -55,7 +55,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The target follows the design's average density: at the platform's 0.60 the
+# placer packed the forwarding buffer's half to 60% and left the north-east
+# empty (pass 2), so the target is the lower bound plus a twentieth of the rest.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
@@ -77,6 +80,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # detailed route
 # The RTL's clock gates are RVT cells, whose gaps need RVT fillers as well.
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# routed repair
+# Hold is repaired 5 ps past zero, because the delay cells' new wires and the
+# neighbours that the router moves change the extracted delays a little.
+export ECO_HOLD_MARGIN = 5
+export ECO_ROUTE_ITERATIONS = 64
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

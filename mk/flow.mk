@@ -12,12 +12,27 @@ SIGNOFF ?= signoff
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 has no scan twin, and RVT views are loaded only for named cells.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# Masters with five or more input pins on neighbouring M1 tracks, all of them
+# short, leave the router no legal M2 access for every pin: after two detailed
+# route iterations of pass 2, AO221x1 carried 84.6 and AO32x1 33.8 M2 markers
+# per 100 cells against 2 to 4 for the others, and AO221x2, whose pins are
+# drawn the same, did no better in the first iteration. Every master of the
+# kit with such a run of pins is barred (scripts/pin_runs.py lists them).
+PIN_RUN_CELLS := AND5x* AO221x* AO32x* AO33x* AO331x* AO332x* AO333x* \
+  OA33x* OA331x* OA332x* OA333x* OR5x*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R \
+  $(addsuffix _ASAP7*,$(PIN_RUN_CELLS))
+
+# Thread counts are pinned, since the placer and the router repeat exactly only
+# at a fixed count. The detailed route runs alone and takes twelve.
+FLOW_CORES := 8
+ROUTE_CORES := 12
 
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
-  FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_DIR=$(FLOORPLAN_DIR) NUM_CORES=8 \
-  'DONT_USE_CELLS=$(DONT_USE)'
+  FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+  'DONT_USE_CELLS=$(DONT_USE)' NUM_CORES=$(FLOW_CORES)
+ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 
 # Stages are keyed by the content of their inputs, not by dates, because the
 # checkout is laid anew each session. Each key folds in the one before it.
@@ -33,7 +48,8 @@ config_key = $(shell sed -n '$(1)' $(CONFIG_FILE) | sha256sum | cut -c1-16)
 EARLY_CONFIG_KEY := $(call config_key,/^# clock tree/q;p)
 CTS_CONFIG_KEY := $(call config_key,/^# clock tree/$(COMMA)/^# global route/p)
 GLOBAL_ROUTE_CONFIG_KEY := $(call config_key,/^# global route/$(COMMA)/^# detailed route/p)
-ROUTE_CONFIG_KEY := $(call config_key,/^# detailed route/$(COMMA)/^# final report/p)
+ROUTE_CONFIG_KEY := $(call config_key,/^# detailed route/$(COMMA)/^# routed repair/p)
+ECO_CONFIG_KEY := $(call config_key,/^# routed repair/$(COMMA)/^# final report/p)
 FINISH_CONFIG_KEY := $(call config_key,/^# final report/$(COMMA)$$p)
 
 RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -48,10 +64,11 @@ CTS_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_cts.tcl \
   $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/scripts/delay_cells.tcl,$(CTS_CONFIG_KEY) $(PLACE_KEY))
 GLOBAL_ROUTE_KEY := $(call text_key,$(GLOBAL_ROUTE_CONFIG_KEY) $(CTS_KEY))
 ROUTE_KEY := $(call text_key,$(ROUTE_CONFIG_KEY) $(GLOBAL_ROUTE_KEY))
+ECO_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/eco.tcl,$(ECO_CONFIG_KEY) $(ROUTE_KEY))
 FINISH_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_final_report.tcl \
-  $(PROJECT_DIR)/flow/scripts/post_final_report.tcl,$(FINISH_CONFIG_KEY) $(ROUTE_KEY))
+  $(PROJECT_DIR)/flow/scripts/post_final_report.tcl,$(FINISH_CONFIG_KEY) $(ECO_KEY))
 
-.PHONY: synth floorplan place ci-place early floorplan-check flow-report cts global-route route finish clock-report
+.PHONY: synth floorplan place ci-place early floorplan-check flow-report cts global-route route eco finish clock-report
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -59,6 +76,7 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 global-route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
 # synthesis, failing on any withdrawn SRAM shape
@@ -129,11 +147,20 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
 # detailed route, antenna repair and filler cells
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 	@rm -f $(STAMPS)/route-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# hold, slew and setup repair on the routed block's own extraction, then an
+# incremental route of the nets it touched; 5_3_fillcell.odb stays as the
+# routed database before the change, so that the stage can run again
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	@rm -f $(STAMPS)/eco-*
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # metal fill, the final report on extracted parasitics, and the GDS
-$(STAMPS)/finish-$(FINISH_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/finish-$(FINISH_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	@rm -f $(STAMPS)/finish-*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds

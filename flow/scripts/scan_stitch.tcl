@@ -81,6 +81,20 @@ proc drop_if_idle {net} {
   odb::dbNet_destroy $net
 }
 
+# a buffer at the scan port, since the flow buffered the ports before the chains existed
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # out from the scan ports and back: the wedge's west half outwards, its east half inwards
 proc out_and_back {flops x0 y0} {
   set polar {}
@@ -169,12 +183,18 @@ foreach entry $ordered {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $net
   }
+  set buffered ""
   foreach iterm [$net getITerms] {
     if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-      set net [output_net [[$iterm getInst] findITerm Y] "scan_in_${chain}_buffered"]
+      set buffered [output_net [[$iterm getInst] findITerm Y] "scan_in_${chain}_buffered"]
     }
   }
-  set previous $net
+  if {$buffered eq ""} {
+    set buffer [port_buffer $scan_in "scan_in_${chain}_buffer"]
+    [$buffer findITerm A] connect $net
+    set buffered [output_net [$buffer findITerm Y] "scan_in_${chain}_buffered"]
+  }
+  set previous $buffered
   set position 0
   foreach inst $members {
     [$inst findITerm SI] connect $previous
@@ -195,10 +215,14 @@ foreach entry $ordered {
     }
   } else {
     $scan_out disconnect
-    $scan_out connect $previous
     if {$net ne "NULL"} {
       drop_if_idle $net
     }
+    set buffer [port_buffer $scan_out "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $previous
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm Y] connect $net
+    $scan_out connect $net
   }
   utl::info FLW 901 "Scan chain $chain on $clock: [llength $members] flops."
   incr chain
