@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells views signoff
+.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells macro-places views signoff
 
 all: test
 
@@ -62,6 +62,11 @@ marker-cells:
 	python3 scripts/route_markers.py --report $(MARKER_REPORT) --centres build/markers/centres.txt
 	MARKER_ODB=$(MARKER_ODB) MARKER_CENTRES=build/markers/centres.txt MARKER_LAYER=$(MARKER_LAYER) \
 	  openroad -no_init -exit scripts/marker_cells.tcl
+
+# placed position and orientation of each macro, for the bank map
+MACRO_ODB ?= $(FLOW_RESULTS)/6_final.odb
+macro-places:
+	MACRO_ODB=$(MACRO_ODB) openroad -no_init -exit scripts/macro_places.tcl
 
 # hand-off views: abstract, netlist and pin order, then Liberty one corner to a
 # session on the sign-off run's parasitics, which are copied with the SDC

@@ -33,69 +33,70 @@ macros of a pipe. Way w of the old row becomes macro (p, w).
      - Instance
      - Word bits
      - Orient
-     - x (um)
+     - x in the core (um)
    * - 0
      - 0
      - 63:0
      - ``u_lookup0/u_way0``
      - 63:0
      - MY
-     - 5.00
+     - 5.02
    * - 0
      - 1
      - 127:64
      - ``u_lookup0/u_way1``
      - 63:0
      - R0
-     - 31.72
+     - 31.74
    * - 0
      - 2
      - 191:128
      - ``u_lookup0/u_way2``
      - 63:0
      - MY
-     - 48.44
+     - 48.46
    * - 0
      - 3
      - 255:192
      - ``u_lookup0/u_way3``
      - 63:0
      - R0
-     - 75.16
+     - 75.18
    * - 1
      - 0
      - 63:0
      - ``u_lookup1/u_way0``
      - 63:0
      - MY
-     - 108.12
+     - 121.94
    * - 1
      - 1
      - 127:64
      - ``u_lookup1/u_way1``
      - 63:0
      - R0
-     - 134.84
+     - 148.66
    * - 1
      - 2
      - 191:128
      - ``u_lookup1/u_way2``
      - 63:0
      - MY
-     - 151.56
+     - 165.38
    * - 1
      - 3
      - 255:192
      - ``u_lookup1/u_way3``
      - 63:0
      - R0
-     - 178.28
+     - 192.10
 
 The instance is the ``stlf_sram`` wrapper, and the kit macro inside it is
-``u_macro``. Every macro stands at y = 0, flush with the south core edge. The x
-positions are for the least core width of 200 um. On a wider core, pipe 1's
-macros move east by the extra width, which widens the centre gap. The row is
-derived in *Specification*, section Floorplan.
+``u_macro``. Every macro stands at y = 0, flush with the south core edge, and
+x is its west edge from the core's west edge. The core starts 2.16 um inside
+the die on every side. The positions and orientations are read from the
+routed database by ``make macro-places``, and the row is derived in
+*Specification*, section Floorplan.
 
 What changed for latency
 ------------------------
