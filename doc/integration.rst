@@ -197,6 +197,32 @@ flops have only an inverting output, so a chain's output is the inverse of its
 input when the chain has an odd number of flops. The chain lengths and order
 come with the scan-inserted netlist.
 
+A change of ``scan_en`` between shift and capture is timed as a multicycle
+path of five ``core_clk`` cycles for setup, with its hold check on the edge
+that launches the change. The tester therefore changes ``scan_en`` only after
+a rising edge of ``core_clk``, within the port's external delay of 530 ps, and
+gives neither clock a rising edge in the next four ``core_clk`` cycles,
+because a flop may see either value on those edges. For a capture this means:
+
+- Before the first capture edge, ``scan_en`` is low from the fifth
+  ``core_clk`` edge before it, so it falls after that edge and is steady
+  for five cycles.
+- After the last capture edge, ``scan_en`` needs no further hold. It may rise
+  in the cycle that follows the edge, and the next shift edge is the fifth
+  ``core_clk`` edge after the capture edge or later.
+
+The cycles are counted in the tester's ``core_clk`` period. The timing uses
+1,176 ps, so a slower tester clock only adds margin. The scan-shift testbench
+asserts these rules on both clocks.
+
+The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
+gate's test enable. Its delay at SS and FF is measured on the final routed
+database with extracted parasitics by ``make scan-enable-report``, which fails
+when the latest arrival from the port plus the slew and the setup of a pin
+exceeds five cycles (5,880 ps). On the placed database, with wires estimated
+from placement, it gave a latest arrival of 1,117 ps and a worst slew of
+202 ps at SS, and the worst pin was 4,558 ps inside the budget.
+
 Power
 -----
 
