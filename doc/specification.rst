@@ -314,6 +314,27 @@ These are estimates and not measurements. The figures that sign-off holds are
 set at RTL freeze from the synthesis run and then from placement, and are
 recorded with the runs.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A slot's clock gate samples its enable at the rising edge of its own clock
+pin, which the tree reaches before the slot's 82 registers by the gate's delay
+and the subtree behind it (13 ``BUFx12`` per slot). After the tree, on
+estimated wires at SS, a gate leads the mean clock arrival of its registers by
+138 to 142 ps. The enable check takes the launching register's clock with the
+late derate and the gate's clock with the early one, so it sees a lead of about
+176 ps. The enable path therefore has 1141 - 176 - 68 = 897 ps from the clock
+pin of its launching register to the gate's enable pin, where 68 ps is the
+gate's setup time at the enable's slew. The write enable of a slot is formed
+within this budget, and at global route it is the worst setup endpoint of the
+block.
+
+Splitting each gate into four copies placed among their registers, each with
+one buffer, cut the lead to 70 to 83 ps, but a slot's registers span 150 to
+170 um, so the enable net then had to reach four gates over up to 133 um and
+gained back what the clock lost (run ``trial_8``). The single gate per slot is
+kept.
+
 Hold
 ~~~~
 

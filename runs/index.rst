@@ -130,6 +130,39 @@ otherwise. A dash means that the stage was not reached.
      - 23,448 after the first iteration
      - -
      - ``trial_7_ao221.rst``
+   * - ``pass_3``
+     - ``6e5fcf7``
+     - detailed route (running)
+     - 53,722 synthesized, 60,270 at global route
+     - +25.9
+     - 0
+     - +10.0
+     - 0
+     - 17,191 after the first iteration, 2,697 after the second
+     - 7,374.9 at global route
+     - ``pass_3.rst``
+   * - ``grt2``
+     - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
+     - global route
+     - -
+     - +24.2
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - ``pass_3.rst``
+   * - ``trial_8``
+     - ``6e5fcf7``, slot gates split
+     - clock tree and repair
+     - 128 gates
+     - +36.8
+     - 0
+     - +10.0
+     - -
+     - -
+     - -
+     - ``trial_8_gate_clones.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)

@@ -1,0 +1,98 @@
+Pass 3: pin-access masters barred, placement at the average density
+===================================================================
+
+Two thirds of the M2 markers that ``pass_2`` left after two detailed-route
+iterations sat on AO221x1 cells, and AO32x1 came next (``make marker-cells``,
+see its record). Both have five short input pins on neighbouring M1 tracks,
+each reaching only the three M2 tracks in the middle of the row, so the router
+cannot give every pin a via without breaking M2's end-of-line keep-out. AO221x2
+has the same pins, which is why ``trial_7`` gained little. ``scripts/pin_runs.py``
+lists every master of the kit with five or more such pins (AND5, AO221, AO32,
+AO33, AO331, AO332, AO333, OA33, OA331, OA332, OA333 and OR5), and all of them
+are now barred in synthesis and repair.
+
+The placer's target density was the platform's 0.60, which packed the
+forwarding buffer's half of the core to 60% while the north-east stayed
+empty. It is now the lower bound plus a twentieth of the rest (0.554 against a
+lower bound of 0.520). The scan ports also get a buffer each when the chains
+are stitched, and the router runs at a pinned 12 threads.
+
+The run was built with ``make route`` from commit ``6e5fcf7`` (variant
+``base``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``pass_2``
+     - ``pass_3``
+   * - Synthesis
+     - 50,810 cells, 11,593 um² with the macros
+     - 53,722 cells, 11,744 um² with the macros
+   * - Setup WNS at SS after placement (ideal clocks)
+     - +140.6 ps
+     - +56.8 ps
+   * - Hold cells after the tree
+     - 4,247
+     - 3,826
+   * - Setup WNS at global route
+     - +26.3 ps
+     - +25.9 ps
+   * - Median utilization of the 5 um bins at global route
+     - 0.56
+     - 0.52
+   * - M2 demand at global route (tracks)
+     - 161,855
+     - 173,098
+   * - Overflow
+     - 0
+     - 0
+   * - Markers after detailed-route iteration 0
+     - 24,271
+     - 17,191
+   * - M2 end-of-line keep-out after iteration 0
+     - 8,958
+     - 4,479
+   * - Markers after iteration 1
+     - 5,160
+     - 2,697
+   * - M2 end-of-line keep-out after iteration 1
+     - 2,043
+     - 609
+
+Global route and its repair:
+
+.. code-block:: text
+
+   M2              342949        173098           50.47%             0 /  0 /  0
+   M3              522554        248131           47.48%             0 /  0 /  0
+   M4              480438        204975           42.66%             0 /  0 /  0
+   M5              521328        100903           19.35%             0 /  0 /  0
+   M6              387013         98920           25.56%             0 /  0 /  0
+   M7              391184          8979            2.30%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 288 hold buffers.
+   worst slack max 25.90
+
+The pin-access step found an access point for every pin
+(``#stdCellPinNoAp = 0``). The worst setup endpoint at global route is a slot
+clock gate's enable (``u_fwd_buf.g_slot[7].u_gate.u_icg/ENA``, +16.6 ps
+before the 20 ps repair margin).
+
+The first two detailed-route iterations took 32 and 33 minutes on 12 threads
+(the machine was shared with other work during the first):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2697.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     83      0     44      0     10      0      2      0
+   EOL                  0    141      0     49      0     68      0      6      0      0      0      0
+   Metal Spacing      124     42      0    460      0     95      0      5      0      2      0      1
+   Recheck              8    129      0     84      0      7      0      0      0      0      0      0
+   Short                0     66      1     75      2     79      1      4      0      0      0      0
+   eolKeepOut           0    609      0    172      0    301      0     27      0      0      0      0
+
+Holding M2 and M3 back further in global route (0.60 and 0.50 against 0.45 and
+0.35, variant ``grt2`` from the same tree database) moved 27% of the M2
+demand to M4 to M7 with no overflow and a WNS of +24.2 ps. It was judged at
+global route only and has not been routed in detail.
