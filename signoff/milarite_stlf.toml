@@ -79,3 +79,19 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/r14_flit_behind_response_lost.patch"
 fails = "bench:run/test=ring_regs"
+
+[[rebuilt]]
+committed = "handoff/milarite_stlf.lef"
+built = "build/views/milarite_stlf.lef"
+
+[[rebuilt]]
+committed = "handoff/milarite_stlf_*.lib"
+built = "build/views/milarite_stlf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/milarite_stlf.pins.csv"
+built = "build/views/milarite_stlf.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/milarite_stlf_*.sdc"
+built = "build/views/milarite_stlf_*.sdc"

@@ -24,6 +24,7 @@ proc read_extraction {name} {
 }
 
 # routed parasitics, each corner reading them on its own
+define_process_corner -ext_model_index 0 X
 read_extraction 5_4_eco_before
 report_slack before
 report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end

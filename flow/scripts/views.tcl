@@ -18,7 +18,7 @@ if {$::env(VIEWS_KIND) eq "timing"} {
     error "views: no parasitics at $::env(VIEWS_SPEF)"
   }
   read_spef $::env(VIEWS_SPEF)
-  set corner [string tolower $::env(CORNERS)]
+  set corner [dict get {WC ss BC ff} $::env(CORNERS)]
   write_timing_model -library_name milarite_stlf_$corner $out/milarite_stlf_$corner.lib
   exit
 }
