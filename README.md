@@ -75,35 +75,37 @@ block is flat, so there is no timing across a hierarchy to add.
 
 Open items:
 
-- Detailed routing does not converge within a session. On the pre-review
-  netlist (`pass_1`) it went from 30,695 markers to 7,381 in three
-  iterations of about an hour each, mostly on M2, and was stopped
-  (`runs/pass_1_route.rst`). On the current one (`pass_2`) delay cells for
-  hold and M2 held back in global route cut the first iteration's markers to
-  24,271 and the second's to 5,160. The markers spread over the dense logic,
-  most of all the forwarding buffer's read multiplexers. One site of padding
-  on every cell (`trial_6`) lowers the median bin utilization from 56% to
-  49% but the first iteration's markers only by 12% (21,304). Two thirds
-  of the M2 markers sit on AO221x1 cells, 4.3% of the cells
-  (`make marker-cells`), so barring that cell is the next change; with
-  AO221x2 swapped in (`trial_7`) the first iteration gives 23,448 markers,
-  and the second, where those markers showed, has not been run to its end.
-  The GDS of `pass_2` was written with the markers left, so routing, DRC and LVS fail, and the hold and slew
-  misses are measured on an unfinished route.
-- The scan ports need port buffers after stitching (`electrical:port_buffers`).
+- Detailed routing of the current flow (run `pass_3`, `runs/pass_3.rst`) is
+  under way. The masters whose five or more short input pins stand on
+  neighbouring M1 tracks (AO221, AO32 and ten more, `scripts/pin_runs.py`)
+  are barred, since two thirds of `pass_2`'s M2 markers sat on AO221x1, and
+  placement targets the design's average density. The first two iterations
+  left 17,191 and 2,697 markers against `pass_2`'s 24,271 and 5,160, at
+  about half an hour an iteration on 12 threads. Until it ends, the routed
+  and sign-off figures above are those of `pass_2` on its unfinished route,
+  so routing, DRC and LVS fail and the hold and slew misses stand.
 - `runs/signoff.csv` is written with `--record` from the first run on a clean
-  route.
-- The hand-off views have been written from the `pass_2` database with the
-  sign-off parasitics, but that route is unfinished, so they are not for
-  hand-off.
-- The slot clock gates sit on their own branch of the tree about 170 ps
-  ahead of the registers, which costs the enable check; repair aims 20 ps
-  beyond zero to hold it.
+  route, and the hand-off set in `handoff/` from the same database.
+- The slot clock gates are reached about 140 ps before their registers, and
+  the enable check keeps a 20 ps repair margin. Splitting the gates among
+  their registers (`trial_8`) halved the lead but gave the enable net the
+  distance back, so the single gate stays, and its enable budget is stated
+  in *Specification*, section Clock-gate enables.
+- In `func.sdc` the 1,176 ps limit between the clocks overrides the
+  multicycle on `scan_en` into the `ring_clk` flops, whose hold check is off;
+  the scan-enable report and the scan-shift assertion hold them to the
+  `core_clk` rule, which is looser than what the flow checks. The scan-shift
+  testbench has no delays, so its hold side catches only a change on an edge.
+- The core side's wait for the ring request to fall after a reset (part of
+  R3's fix) is reached by no bench run, because the initialization sweep
+  holds core-ready low for longer. R3's and R13's planted faults give the
+  same first mismatch.
 - The four-state run in Icarus takes the else branch of an `if` on an unknown
   condition, so a lost reset behind such an `if` can pass it. The mutant
   check's lost-reset mutants cover that case in the testbench.
 - The locked limits give `cells = 100000`, while the requirements plan about
-  50,000 cells; the design is at 50,810, so nothing fails under either.
+  50,000 cells; the design is at 53,722 after synthesis, so nothing fails
+  under either.
 
 ## Building
 
