@@ -132,13 +132,13 @@ otherwise. A dash means that the stage was not reached.
      - ``trial_7_ao221.rst``
    * - ``pass_3``
      - ``6e5fcf7``
-     - detailed route (running)
+     - detailed route, clean after 8 iterations
      - 53,722 synthesized, 60,270 at global route
      - +25.9
      - 0
      - +10.0
      - 0
-     - 17,191 after the first iteration, 2,697 after the second
+     - 0 (17,191 after the first iteration, 2,697 after the second)
      - 7,374.9 at global route
      - ``pass_3.rst``
    * - ``grt2``

@@ -18,7 +18,8 @@ lower bound of 0.520). The scan ports also get a buffer each when the chains
 are stitched, and the router runs at a pinned 12 threads.
 
 The run was built with ``make route`` from commit ``6e5fcf7`` (variant
-``base``).
+``base``); the later commits of the session leave the keys of its stages
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,51 @@ The first two detailed-route iterations took 32 and 33 minutes on 12 threads
    Recheck              8    129      0     84      0      7      0      0      0      0      0      0
    Short                0     66      1     75      2     79      1      4      0      0      0      0
    eolKeepOut           0    609      0    172      0    301      0     27      0      0      0      0
+
+The route then converged, and was clean after its eighth iteration. The
+fifth to eighth iterations work on one thread over the guide tiles and the
+stubborn tiles, so a handful of markers still cost 10 to 15 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Minutes
+   * - 0
+     - 17,191
+     - 32
+   * - 1
+     - 2,697
+     - 33
+   * - 2
+     - 1,823
+     - 29
+   * - 3
+     - 120
+     - 23
+   * - 4
+     - 17
+     - 12
+   * - 5 (guide tiles)
+     - 1
+     - 15
+   * - 6 (guide tiles)
+     - 1
+     - 1
+   * - 7 (stubborn tiles)
+     - 0
+     - 12
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Took 9933 seconds: detailed_route ... -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+   Elapsed time: 2:46:39[h:]min:sec. CPU time: user 82469.96 sys 961.71 (834%). Peak memory: 26038124KB.
+
+The whole route stage, pin access included, took 2 hours 47 minutes and 26 GB
+at its peak.
 
 Holding M2 and M3 back further in global route (0.60 and 0.50 against 0.45 and
 0.35, variant ``grt2`` from the same tree database) moved 27% of the M2
