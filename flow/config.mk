@@ -82,10 +82,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # routed repair
-# Hold is repaired 5 ps past zero, because the delay cells' new wires and the
-# neighbours that the router moves change the extracted delays a little.
+# Hold is repaired to 5 ps past zero, because metal fill and the sign-off
+# extraction move the fast corner's delays by a few ps.
 export ECO_HOLD_MARGIN = 5
-export ECO_ROUTE_ITERATIONS = 64
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

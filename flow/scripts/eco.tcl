@@ -15,88 +15,128 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
 # routed parasitics, each corner reading them on its own
 define_process_corner -ext_model_index 0 X
-read_extraction 5_4_eco_before
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 report_slack before
 report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
 
-# placement before the repair
-set before [dict create]
+# Every change here is a swap to the same cell in another threshold voltage,
+# which keeps the footprint, the pins and so every routed wire. Buffers would
+# need the router again, and on this block an incremental route after repair
+# rerouted every net.
+set footprint [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set footprint [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-source [file join [file dirname [info script]] delay_cells.tcl]
-
-# slews first, then hold with a margin for the change of parasitics that the
-# new wires bring, then setup
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-repair_timing -setup -setup_margin 0
-
-# only new and resized cells move
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before $name] master
-    if {$master eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
+proc twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|SL|R)$} $name "_ASAP7_75t_$flavour" other] || $other eq $name} {
+    return ""
   }
+  set master [[ord::get_db] findMaster $other]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$other]] < [llength $::env(CORNERS)]} {
+    return ""
+  }
+  return $master
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# nets whose pins changed or moved lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+proc swap {inst flavour reason} {
+  set master [twin $inst $flavour]
+  if {$master eq ""} {
+    return 0
+  }
+  set from [[$inst getMaster] getName]
+  if {![$inst swapMaster $master]} {
+    error "swap of [$inst getName] to [$master getName] failed"
+  }
+  utl::info FLW 911 "ECO: [$inst getName] $from -> [$master getName] ($reason)."
+  return 1
+}
+
+# slews: the driver of each net over its limit becomes SLVT
+set swapped 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    incr swapped [swap $inst SL "slew at $pin_name"]
+  }
+}
+
+# setup: threshold-voltage moves only
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp
+
+# hold: the last buffer or delay cell after the launching register, before a
+# failing endpoint, becomes RVT, or else the launching register itself, so
+# that no clock buffer is touched.
+# RVT is barred from mapping and repair, but its buffers and delay cells are
+# loaded at both corners, and the slower twin mends a few ps without a new cell.
+set scene [sta::find_scene [lindex $::env(CORNERS) end]]
+set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+for {set round 0} {$round < 4 && [sta::worst_slack_scene $scene min] < $margin} {incr round} {
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
+    # pins from the endpoint back to the clock source
+    set pins [[$path path] pins]
+    if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path pin]]} {
+      set pins [lreverse $pins]
+    }
+    set pins [lrange $pins 1 end]
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {^(DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+        break
+      }
+      if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+        incr swapped [swap $inst R "hold at [get_full_name [$path pin]], no buffer on the path"]
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[swap $inst R "hold at [get_full_name [$path pin]]"]} {
+        incr swapped
+        break
+      }
     }
   }
 }
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+
+# no cell may have moved or changed its width
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprint $name] ||
+      [dict get $footprint $name] ne [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]} {
+    error "ECO: $name is new, moved or resized"
   }
 }
-utl::info FLW 910 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets touched, $cleared wires removed."
+if {[llength [$block getInsts]] != [dict size $footprint]} {
+  error "ECO: cells were removed"
+}
+utl::info FLW 910 "ECO: $swapped cells swapped by hand, the rest by repair_timing."
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-read_extraction 5_4_eco_after
 report_slack after
+report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
