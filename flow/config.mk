@@ -85,6 +85,7 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_
 # Hold is repaired to 5 ps past zero, because metal fill and the sign-off
 # extraction move the fast corner's delays by a few ps.
 export ECO_HOLD_MARGIN = 5
+export ECO_CLOCK_SLEW_SS = 80
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

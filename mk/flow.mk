@@ -64,7 +64,7 @@ CTS_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_cts.tcl \
   $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/scripts/delay_cells.tcl,$(CTS_CONFIG_KEY) $(PLACE_KEY))
 GLOBAL_ROUTE_KEY := $(call text_key,$(GLOBAL_ROUTE_CONFIG_KEY) $(CTS_KEY))
 ROUTE_KEY := $(call text_key,$(ROUTE_CONFIG_KEY) $(GLOBAL_ROUTE_KEY))
-ECO_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/eco.tcl,$(ECO_CONFIG_KEY) $(ROUTE_KEY))
+ECO_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/eco.tcl $(PROJECT_DIR)/flow/scripts/eco_apply.tcl,$(ECO_CONFIG_KEY) $(ROUTE_KEY))
 FINISH_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_final_report.tcl \
   $(PROJECT_DIR)/flow/scripts/post_final_report.tcl,$(FINISH_CONFIG_KEY) $(ECO_KEY))
 
@@ -157,6 +157,7 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	@rm -f $(STAMPS)/eco-*
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	touch $@
 
 # metal fill, the final report on extracted parasitics, and the GDS

@@ -142,3 +142,58 @@ Holding M2 and M3 back further in global route (0.60 and 0.50 against 0.45 and
 0.35, variant ``grt2`` from the same tree database) moved 27% of the M2
 demand to M4 to M7 with no overflow and a WNS of +24.2 ps. It was judged at
 global route only and has not been routed in detail.
+
+Routed repair
+-------------
+
+The flow's own extraction of the clean route read setup -3.0 ps at SS, hold
+-3.1 ps at FF and 13 pins over the 320 ps slew limit (worst 340.6 ps):
+
+.. code-block:: text
+
+   ECO before WC max worst slack -3.0, tns -4.4
+   ECO before WC min worst slack -1.8, tns -1.8
+   ECO before BC max worst slack 236.5, tns 0.0
+   ECO before BC min worst slack -3.1, tns -5.8
+
+The first routed repair inserted 9 buffers for slew and 25 for hold, placed
+them with every other cell locked, removed the wires of the 65 nets they
+touched and routed again incrementally. The router then took up every net
+from its guide again, on top of the existing wires, and its first pass reached
+942,472 markers, so the run was stopped. The repair now changes only the
+threshold voltage of existing cells, which keeps their footprints, pins and
+wires. The driver of each net over the slew limit becomes SLVT, setup repair
+may only swap Vt, and hold is mended by making the last buffer or delay cell
+after the launching register RVT, or the launching register itself where the
+path has no buffer, until the fast corner has 5 ps in hand or four rounds have
+passed. The script stops if any cell moved, changed width, appeared or went.
+
+.. code-block:: text
+
+   [INFO FLW-0911] ECO: u_lookup0.l3_src_sel\[42\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL (slew at place8378/A).
+   [INFO FLW-0911] ECO: hold12811 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R (hold at u_lookup1.u_way0.u_macro/wd_in[39]).
+   [INFO FLW-0911] ECO: u_lookup1.l1_pc\[13\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (hold at u_lookup1.u_way0.u_macro/addr_in[5], no buffer on the path).
+   [INFO FLW-0910] ECO: 32 cells swapped by hand, the rest by repair_timing.
+   ECO after WC max worst slack 36.8, tns 0.0
+   ECO after WC min worst slack 13.6, tns 0.0
+   ECO after BC max worst slack 236.5, tns 0.0
+   ECO after BC min worst slack 4.6, tns 0.0
+
+Two flops went to SLVT for slew and 30 cells to RVT for hold, most of them on
+the write data and address of one SRAM (``u_lookup1.u_way0``), whose pins need
+50 ps of hold. Setup repair found nothing left once the two flops were SLVT.
+A first version of the hold loop walked the path from the clock source and
+slowed clock-tree buffers; the loop now starts at the endpoint and stops at
+the launching register.
+
+The first sign-off run on this database (``pass_3_signoff``) found 24,977
+routing markers and 18,690 deck markers that the router had not left: corner
+spacing on M2 to M5 and V1 enclosure by M2. Its note gave the cause: no wire
+had a patch, because extraction drops the router's patches from the database
+in memory, and the repair had written its database after extracting. The
+repair now only decides the swaps and writes them to a list, and a second
+session (``flow/scripts/eco_apply.tcl``) applies them to the routed database
+as the router wrote it. The same run measured 68.5 ps of clock slew at TT on 7
+of 6,038 clock pins, against a limit of 60 ps, so the driver of every leaf
+net whose register clock pins see more than 80 ps at SS also becomes SLVT (one
+leaf buffer, ``clkbuf_leaf_8_core_clk_regs``).

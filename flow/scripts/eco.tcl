@@ -30,8 +30,10 @@ report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_c
 # need the router again, and on this block an incremental route after repair
 # rerouted every net.
 set footprint [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set footprint [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 proc twin {inst flavour} {
@@ -75,6 +77,19 @@ foreach line [split $report "\n"] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     incr swapped [swap $inst SL "slew at $pin_name"]
+  }
+}
+
+# clock pins: the sign-off limit is 60 ps at TT, which these leaf buffers
+# reach at about 80 ps at SS, so the driver of a leaf net over that becomes SLVT
+foreach pin [get_pins -quiet */CLK] {
+  if {![regexp {^SDF} [get_property [get_cells -of_objects $pin] ref_name]] ||
+      [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_SS)} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    incr swapped [swap $inst SL "clock slew at [get_full_name $pin]"]
   }
 }
 
@@ -138,5 +153,13 @@ report_slack after
 report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Extraction drops the router's patches from the database in memory, so the
+# swaps are written out and applied to the routed database in a new session.
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+    puts $file [list [$inst getName] $master]
+  }
+}
+close $file

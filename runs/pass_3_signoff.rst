@@ -1,0 +1,34 @@
+Pass 3 sign-off: the first run on a clean route
+===============================================
+
+``signoff run signoff/milarite_stlf.toml -j 8 --record`` on the GDS of
+``pass_3`` (commit ``7c4c124`` with the views of the same session), both modes
+at SS, TT and FF. It took 33 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL milarite_stlf (not signed off): 24 passed; failed: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, levels
+
+Slack, electrical and record failed only on their pending rows, under which
+nothing failed any more: hold at FF is +5.2 ps, no pin is over the slew limit,
+every scan port has its buffer, and the figures were written to
+``runs/signoff.csv``. Setup at SS is +36.8 ps, the clock latency 297.0 ps, the
+skew 62.4 ps, the port skew 39.9 ps, the power 42.50 mW (SRAMs 29.10 mW) and
+the static drop 0.71% (4.96 mV). The mutants (29 of 30 and 20 of 20) and all
+eight planted faults were caught, and the views built ahead of the run equal
+the committed hand-off set.
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 4942 in .../routing/violations.txt: _00001_ and _28408_ at 186.687 75.732 um, ...
+   fail rules/Corner_Spacing/M4: 1920 in .../routing/violations.txt: VDD and _04481_ at 207.915 76.977 um, ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   fail rule/V1.M2.EN.2: 17082 of 'enclosure of V1 by M2 on one side : 5nm' at (64.45, 71.09) ...
+   fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 108.876 12.465 um, ...
+   fail slew/func/TT: 68.534 ps (at most 60), u_lookup0.l3_ways_valid[0]$_DFF_P_/CLK; 7 of 6038 pins over
+
+The routing and deck markers came from the routed repair, which wrote its
+database after extracting and so lost the router's patches (see
+``pass_3.rst``). The clock slew is mended in the same stage. The six M2 wire
+ends missing from the GDS are not explained yet. In the DEF, three of them
+end a path that has just turned back down through a via.
