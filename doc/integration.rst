@@ -150,7 +150,10 @@ Clocks and resets
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
-own tree against it.
+own tree against it. In the sign-off run of ``pass_3`` the mean arrival of
+``core_clk`` at the registers was 297.0 ps at SS, 213.9 ps at TT and 167.3 ps
+at FF, the skew 62.4 ps, and the registers on port paths stood within 39.9 ps
+of the mean at SS. ``ring_clk`` arrives at 78.3 ps at SS.
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
@@ -194,8 +197,9 @@ Scan
 
 Shift runs both clocks at 100 MHz. Every flop inverts, because ASAP7 scan
 flops have only an inverting output, so a chain's output is the inverse of its
-input when the chain has an odd number of flops. The chain lengths and order
-come with the scan-inserted netlist.
+input when the chain has an odd number of flops. Chains 0 to 15 hold 369 or
+370 flops each and chain 16 holds 122 (6,038 in all). The order of each chain
+comes with the scan-inserted netlist (``3_3_scan_chains.tsv`` of the flow).
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge
@@ -234,14 +238,37 @@ The static IR drop inside the block is at most 3% of the supply on each rail,
 21 mV at 0.7 V, counted from its M9 pins, with 1.2 mW for each of the eight
 SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
-core's total limit after the block's 3%. The block's power is reported from
-the sustained workload when the block is signed off.
+core's total limit after the block's 3%.
+
+The sign-off run of ``pass_3`` measured, at TT on the sustained workload
+(``workload`` bench run) with the routed parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Total power
+     - 42.50 mW
+   * - SRAMs (eight macros)
+     - 29.10 mW
+   * - Clock network
+     - 3.53 mW
+   * - Leakage
+     - 1.15 mW
+   * - Static drop, worst rail
+     - 0.71% (4.96 mV) of the 3% limit
+
+The SRAM figures and every timing arc through an SRAM rest on the macro's
+typical-only Liberty view, which sign-off derates to SS and FF, so they are
+estimates. The block's drop leaves 2.29% of the 3% to the levels above.
 
 Edges and pin order
 -------------------
 
-The core outline is 200 x 100 um or larger, at a 2:1 aspect ratio, and is set
-at RTL freeze (see *Specification*, section Floorplan). Bits of a bus are
+The die is 218.16 x 109.08 um and the core 213.84 x 104.76 um, at a 2:1
+aspect ratio, set at RTL freeze (see *Specification*, section Floorplan). Bits of a bus are
 placed in ascending order in the direction given.
 
 .. list-table::
@@ -287,8 +314,14 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-The views are built from the routed database by the Makefile. None has been
-built yet.
+The views are built from the routed database of ``pass_3`` by ``make
+views``, the timing views from the sign-off run's parasitics, one corner to a
+session and without a driving cell on the clock port. The LEF, the Liberty
+files, the pin order and the SDC of each mode are committed in ``handoff/``,
+and every sign-off run rebuilds them and compares. The block is not signed
+off (see the README), so the views describe a database with open items. The
+SS and FF parasitics are the same file, because the kit has one set of RC
+rules for both corners.
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +335,9 @@ built yet.
      - Abstract with the pins of this chapter, obstructions over the core on
        every routing layer, and the supply pins on M9
    * - Liberty
-     - One file for each corner (SS, TT, FF), written from an SDC without the
-       clock port's driving cell, one corner per session. Arcs through the
-       SRAMs rest on their typical-only view and are estimates
+     - One file for each sign-off corner (SS, FF), written from an SDC
+       without the clock port's driving cell, one corner per session. Arcs
+       through the SRAMs rest on their typical-only view and are estimates
    * - Netlist
      - Final Verilog netlist with scan
    * - SPEF
@@ -317,3 +350,19 @@ built yet.
      - The script that builds the allowed SRAM shapes from the kit
    * - Bank map
      - The old and new SRAM banking (see *Bank map*)
+
+Open items
+----------
+
+The block is not signed off. These items are open at the database of
+``pass_3`` and stand in the sign-off pending list with their figures:
+
+- Six M2 wire ends of the routed database are missing from the GDS, which
+  the layout checks report against the database. No short was found.
+- The sign-off run on the database after the mended routed repair, which
+  keeps the router's patches and speeds up the one clock leaf over the slew
+  limit, had not ended when these notes were written.
+- Every figure that involves an SRAM rests on its typical-only view and is an
+  estimate.
+- The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
+  against the ``core_clk`` rule of the Scan section.
