@@ -141,6 +141,17 @@ otherwise. A dash means that the stage was not reached.
      - 0 (17,191 after the first iteration, 2,697 after the second)
      - 7,374.9 at global route
      - ``pass_3.rst``
+   * - ``pass_3_signoff``
+     - ``7c4c124``
+     - sign-off, both modes, SS, TT and FF
+     - 58,586 placed
+     - +36.8 (extracted)
+     - 0
+     - +5.2 at FF
+     - -
+     - 24,977 rule and 18,690 deck markers (patches lost in the routed repair)
+     - 7,325.8
+     - ``pass_3_signoff.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

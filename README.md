@@ -68,7 +68,7 @@ run on the mended database is the next record.
 | Line and branch coverage | 90% | 100%, 100% | `pass_3_signoff` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_3_signoff` |
 | Planted review faults | each caught | 8 of 8 | `pass_3_signoff` |
-| Scan shift, 17 chains | every chain | 6,038 flops traced on the final netlist | `make scan-shift`, `pass_3` |
+| Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations | `make scan-shift` on the final netlist of `pass_3` before the clock-slew swap |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
 CI on a clean clone with an empty HOME passed all six steps at commit
