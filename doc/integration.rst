@@ -150,10 +150,10 @@ Clocks and resets
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
-own tree against it. In the sign-off run of ``pass_3`` the mean arrival of
-``core_clk`` at the registers was 297.0 ps at SS, 213.9 ps at TT and 167.3 ps
-at FF, the skew 62.4 ps, and the registers on port paths stood within 39.9 ps
-of the mean at SS. ``ring_clk`` arrives at 78.3 ps at SS.
+own tree against it. In the last sign-off run of ``pass_3`` the mean arrival
+of ``core_clk`` at the registers was 297.0 ps at SS, 213.9 ps at TT and 167.3
+ps at FF, and the registers on port paths stood near that mean at SS (run ``pass_3_signoff_2``: skew 53.8 ps, port skew 31.6 ps).
+``ring_clk`` arrives at 78.3 ps at SS.
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
@@ -357,11 +357,8 @@ Open items
 The block is not signed off. These items are open at the database of
 ``pass_3`` and stand in the sign-off pending list with their figures:
 
-- Six M2 wire ends of the routed database are missing from the GDS, which
-  the layout checks report against the database. No short was found.
-- The sign-off run on the database after the mended routed repair, which
-  keeps the router's patches and speeds up the one clock leaf over the slew
-  limit, had not ended when these notes were written.
+- The clock-pin slew at TT is 64.2 ps on 7 of 6,038 pins against 60 ps, the
+  worst on one leaf net of 8 sinks.
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only

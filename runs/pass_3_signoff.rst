@@ -32,3 +32,61 @@ database after extracting and so lost the router's patches (see
 ``pass_3.rst``). The clock slew is mended in the same stage. The six M2 wire
 ends missing from the GDS are not explained yet. In the DEF, three of them
 end a path that has just turned back down through a via.
+
+Second run
+----------
+
+The same command on the database of the mended routed repair (commit
+``c296ebc``, views rebuilt from this run's parasitics ahead of it). It took 27
+minutes.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 829 s
+   FAIL  drc          3 of 4 items passed, 1224 s
+           fail pending/gds/wires: nothing fails under the pending row milarite_stlf:drc:gds/wires: remove the row
+   FAIL  lvs          7 of 8 items passed, 463 s
+           fail pending/gds/wires: nothing fails under the pending row milarite_stlf:lvs:gds/wires: remove the row
+   FAIL  clocks       14 of 16 items passed, 1267 s
+           fail slew/func/TT: 64.238 ps (at most 60), u_lookup0.l3_ways_valid[0]$_DFF_P_/CLK; 7 of 6038 pins over
+   SIGNOFF FAIL milarite_stlf (not signed off): 27 passed; failed: drc, lvs, clocks; not applicable: frozen, antenna, levels, record
+
+With the router's patches kept, the route, the deck and the trace of the GDS
+are clean: the six M2 wire ends that the first run missed in the GDS were
+patches too, and DRC and LVS failed only on their pending rows. The clock
+slew went from 68.5 to 64.2 ps with the leaf buffer in SLVT, still over the
+60 ps limit on the same leaf net, which has 8 sinks and needs to be split in
+the tree. That item is the only one left, and stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Router and rule markers
+     - 24,977
+     - 0
+   * - Deck markers judged
+     - 18,690
+     - 0
+   * - Setup at SS, func
+     - +36.8 ps
+     - +39.0 ps
+   * - Hold at FF
+     - +5.2 ps
+     - +5.2 ps
+   * - Clock skew, port skew
+     - 62.4, 39.9 ps
+     - 53.8, 31.6 ps
+   * - Clock-pin slew at TT
+     - 68.5 ps
+     - 64.2 ps
+   * - Power at TT
+     - 42.50 mW
+     - 42.50 mW
+   * - Static drop
+     - 0.71%
+     - 0.71%
+
+Its figures are in ``runs/signoff.csv`` (written with ``--record``).

@@ -11,8 +11,8 @@ milarite_stlf,exceptions,10
 milarite_stlf,hold_slack_ns,0.00523
 milarite_stlf,max_delays_ns,1.176
 milarite_stlf,period_ns,1.176
-milarite_stlf,power_mw,42.5041
-milarite_stlf,setup_slack_ns,0.036818
+milarite_stlf,power_mw,42.5047
+milarite_stlf,setup_slack_ns,0.039017
 milarite_stlf,synth_cells,53714
 milarite_stlf,timed_endpoints,25888
 milarite_stlf,wire_length_um,486145

@@ -18,9 +18,13 @@ design's average density.*
 
 ## Status
 
-**Not signed off.** The current flow routes the block clean and closes timing
-in both modes, but the last sign-off run still fails (see below), so every
-open item stands in `signoff/pending` with its figure.
+**Not signed off.** The block routes clean, passes DRC, LVS and timing in
+both modes at SS, TT and FF, and every check of the sign-off command but one
+passes. The last run (`pass_3_signoff_2`, commit `c296ebc`) failed the clock
+check on the slew of 7 of 6,038 clock pins (64.2 ps at TT against 60 ps),
+which stands in `signoff/pending` with its cause. DRC and LVS failed in that
+run only on two pending rows under which nothing failed any more, and those
+rows are removed.
 
 The RTL is frozen (commit "Freeze the RTL and the outline"). Since the freeze
 it has changed once, for four findings of a second design review (R11 to R14
@@ -33,19 +37,9 @@ input pins stand on neighbouring M1 tracks are barred, since they carried
 most of the router's M2 markers, and placement targets the design's average
 density. The route was clean after eight iterations (17,191, 2,697, 1,823,
 120, 17, 1, 1 and 0 markers) in 2 hours 47 minutes on 12 threads. The routed
-repair (`make eco`) then swaps the threshold voltage of 33 cells, which keeps
-every wire, and its list is applied to the routed database as the router
-wrote it.
-
-The first sign-off run on that route (`runs/pass_3_signoff.rst`, commit
-`7c4c124`) passed the bench and gate-level runs, coverage, mutants, the eight
-planted faults, equivalence, crossings, structure, placement, macros, grid,
-power, IR drop, parasitics, corners, constraints, exceptions, goals and the
-hand-off views, and measured setup +36.8 ps at SS and hold +5.2 ps at FF. It
-failed routing and DRC because that version of the repair wrote its database
-after extraction, which had dropped the router's patches, and the clock slew
-on 7 pins. Both are mended in the flow since (commit `c296ebc`); the sign-off
-run on the mended database is the next record.
+repair (`make eco`, `flow/scripts/eco.tcl`) then swaps the threshold voltage
+of 33 cells, which keeps every wire, and applies the list to the routed
+database as the router wrote it (commit `c296ebc`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,39 +47,39 @@ run on the mended database is the next record.
 | Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, all fourteen runs |
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
-| Setup at SS, both modes, extracted, 5% OCV | 0 ps | +36.8 ps (func), +557.0 ps (shift) | `pass_3_signoff` |
-| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_3_signoff` |
-| Clock latency, skew, port skew (SS) | port registers near the mean arrival (the sign-off clock check) | 297.0 ps, 62.4 ps, 39.9 ps | `pass_3_signoff` |
-| Clock-pin slew at TT | 60 ps | 68.5 ps on 7 of 6,038 pins (mended since) | `pass_3_signoff` |
-| Power at TT, `workload` run | none set | 42.50 mW (SRAMs 29.10 mW) | `pass_3_signoff` |
-| Static IR drop | 3% per rail | 0.71% (4.96 mV), supplies at the M9 pins | `pass_3_signoff` |
-| Detailed route | 0 markers | 0 markers (router) | `pass_3` |
-| Routing, DRC, LVS (sign-off) | clean | 24,977 rule and 18,690 deck markers from lost patches (mended since); 6 M2 wire ends missing from the GDS; no short | `pass_3_signoff` |
+| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +39.0 ps (func at SS), +557.0 ps (shift at SS) | `pass_3_signoff_2` |
+| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_3_signoff_2` |
+| Clock latency, skew, port skew (SS) | port registers near the mean arrival (the sign-off clock check) | 297.0 ps, 53.8 ps, 31.6 ps | `pass_3_signoff_2` |
+| Clock-pin slew at TT | 60 ps | **64.2 ps on 7 of 6,038 pins (open)** | `pass_3_signoff_2` |
+| Power at TT, `workload` run | none set | 42.50 mW (SRAMs 29.10 mW, estimates) | `pass_3_signoff_2` |
+| Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_3_signoff_2` |
+| Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_3_signoff_2` |
 | SLVT share | at most 35% | 12.0% synthesized | `make vt-check`, `pass_3` |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist) | `make floorplan-check`, `pass_3` |
 | Core width | at least 200 um | 213.84 um | frozen |
 | Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
-| Line and branch coverage | 90% | 100%, 100% | `pass_3_signoff` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_3_signoff` |
-| Planted review faults | each caught | 8 of 8 | `pass_3_signoff` |
+| Line and branch coverage | 90% | 100%, 100% | `pass_3_signoff_2` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_3_signoff_2` |
+| Planted review faults | each caught | 8 of 8 | `pass_3_signoff_2` |
 | Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations | `make scan-shift` on the final netlist of `pass_3` before the clock-slew swap |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
 
-CI on a clean clone with an empty HOME passed all six steps at commit
-`7c4c124`. The flow stages of `pass_3` were built by `make` in one checkout
-whose stage keys equal those of the commits named; a single `make signoff`
-from an empty build folder, which would take about five hours, has not been
-run end to end.
+The sign-off figures come from `pass_3_signoff_2` (`runs/pass_3_signoff.rst`
+and `runs/signoff.csv`), which also passed the bench and gate-level runs,
+equivalence, RTL match, crossings, structure, placement, macros, grid,
+parasitics, corners, constraints, exceptions, goals, and the comparison of
+the committed hand-off set in `handoff/`. CI on a clean clone with an empty
+HOME passed all six steps at commit `7c4c124`. The flow stages of `pass_3`
+were built by `make` in one checkout whose stage keys equal those of the
+commits named; a single `make signoff` from an empty build folder, which
+would take about five hours, has not been run end to end.
 
 Open items:
 
-- Six M2 wire ends of the routed database are missing from the GDS (sign-off
-  items `lvs:gds/wires` and `drc:gds/wires`). In the DEF, three of them end
-  a path that has just turned back down through a via, and the GDS is merged
-  from that DEF by the flow's KLayout step. The cause is not found yet.
-- The sign-off run on the mended routed repair has not been made, so routing,
-  DRC and the clock slew are not yet shown clean by sign-off, and
-  `runs/signoff.csv` holds the figures of the first run.
+- Clock-pin slew at TT: 64.2 ps on 7 of 6,038 pins against 60 ps, the worst
+  on one leaf net of 8 sinks whose driver is already SLVT. The tree must
+  split or shorten that leaf, which needs a new route; the routed repair can
+  only swap threshold voltages.
 - The slot clock gates are reached about 140 ps before their registers, and
   the enable check keeps a 20 ps repair margin. Splitting the gates among
   their registers (`trial_8`) halved the lead but gave the enable net the
@@ -93,18 +87,20 @@ Open items:
   in *Specification*, section Clock-gate enables.
 - An incremental detailed route after inserting buffers rerouted every net of
   this block (942,472 markers in its first pass), so routed repairs are
-  limited to threshold-voltage swaps.
+  limited to threshold-voltage swaps, and hold at FF is held by 5.2 ps.
 - In `func.sdc` the 1,176 ps limit between the clocks overrides the
   multicycle on `scan_en` into the `ring_clk` flops, whose hold check is off;
   the scan-enable report and the scan-shift assertion hold them to the
   `core_clk` rule, which is looser than what the flow checks. The scan-shift
   testbench has no delays, so its hold side catches only a change on an edge.
+  The scan-enable report has not yet run on the routed database.
 - The core side's wait for the ring request to fall after a reset (part of
   R3's fix) is reached by no bench run, because the initialization sweep
   holds core-ready low for longer. R3's and R13's planted faults give the
   same first mismatch.
 - One set of RC rules serves the slow and the fast corner in this kit, so the
-  SS and FF parasitics are the same file.
+  SS and FF parasitics are the same file. Figures through the SRAMs rest on
+  their typical-only view and are estimates.
 - The four-state run in Icarus takes the else branch of an `if` on an unknown
   condition, so a lost reset behind such an `if` can pass it. The mutant
   check's lost-reset mutants cover that case in the testbench.
