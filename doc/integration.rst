@@ -223,9 +223,9 @@ The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
 gate's test enable. Its delay at SS and FF is measured on the final routed
 database with extracted parasitics by ``make scan-enable-report``, which fails
 when the latest arrival from the port plus the slew and the setup of a pin
-exceeds five cycles (5,880 ps). On the placed database, with wires estimated
-from placement, it gave a latest arrival of 1,117 ps and a worst slew of
-202 ps at SS, and the worst pin was 4,558 ps inside the budget.
+exceeds five cycles (5,880 ps). On the routed database of ``pass_3`` with the
+sign-off parasitics, the latest arrival was 1,139 ps at SS (681.7 ps at FF)
+with a worst slew of 275 ps, 4,536 ps inside the budget, over 6,070 pins.
 
 Power
 -----

@@ -63,6 +63,7 @@ database as the router wrote it (commit `c296ebc`).
 | Planted review faults | each caught | 8 of 8 | `pass_3_signoff_2` |
 | Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations | `make scan-shift` on the final netlist of `pass_3` before the clock-slew swap |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
+| Scan-enable tree against its five-cycle multicycle | 5,880 ps | latest arrival 1,139 ps, slew 275 ps at SS | `make scan-enable-report` on `pass_3` with the sign-off parasitics |
 
 The sign-off figures come from `pass_3_signoff_2` (`runs/pass_3_signoff.rst`
 and `runs/signoff.csv`), which also passed the bench and gate-level runs,
@@ -93,7 +94,6 @@ Open items:
   the scan-enable report and the scan-shift assertion hold them to the
   `core_clk` rule, which is looser than what the flow checks. The scan-shift
   testbench has no delays, so its hold side catches only a change on an edge.
-  The scan-enable report has not yet run on the routed database.
 - The core side's wait for the ring request to fall after a reset (part of
   R3's fix) is reached by no bench run, because the initialization sweep
   holds core-ready low for longer. R3's and R13's planted faults give the
