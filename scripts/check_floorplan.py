@@ -208,12 +208,24 @@ def check_layers(check, block, settings):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
+        # a layer counts once a path runs along it; the router starts paths at
+        # M1 pins with a point and a via, which is no M1 wire
         decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
-        while decoder.next() != odb.dbWireDecoder.END_DECODE:
-            layer = decoder.getLayer()
-            if layer is not None and layer.getType() == "ROUTING":
-                routed.add(layer.getName())
+        last = None
+        while (op := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+                last = None
+            elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                layer = decoder.getLayer()
+                point = tuple(decoder.getPoint()[:2])
+                if last is not None and last[0] == layer.getName() and last[1] != point \
+                        and layer.getType() == "ROUTING":
+                    routed.add(layer.getName())
+                last = (layer.getName(), point)
+            elif op == odb.dbWireDecoder.RECT:
+                routed.add(decoder.getLayer().getName())
     check.expect(routed <= set(SIGNAL_LAYERS), f"signal wires on {sorted(routed - set(SIGNAL_LAYERS))}")
     supply_pins = {box.getTechLayer().getName() for bterm in block.getBTerms()
                    if bterm.getSigType() in ("POWER", "GROUND")
