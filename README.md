@@ -55,7 +55,7 @@ database as the router wrote it (commit `c296ebc`).
 | Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_3_signoff_2` |
 | Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_3_signoff_2` |
 | SLVT share | at most 35% | 12.0% synthesized | `make vt-check`, `pass_3` |
-| Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist) | `make floorplan-check`, `pass_3` |
+| Outline, keep-outs, pin sides, macro orientation, chains, routing layers | 2:1 at 54% utilization at freeze, and the floorplan's rules | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist); every rule held | `make floorplan-check` on the final database of `pass_3` |
 | Core width | at least 200 um | 213.84 um | frozen |
 | Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
 | Line and branch coverage | 90% | 100%, 100% | `pass_3_signoff_2` |
