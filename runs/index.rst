@@ -163,6 +163,17 @@ otherwise. A dash means that the stage was not reached.
      - 0 (clock slew 64.2 ps on 7 pins open)
      - 7,325.8
      - ``pass_3_signoff.rst``
+   * - ``pass_3_signoff_3``
+     - ``231cc2d``
+     - sign-off, both modes: SIGNOFF OPEN, clock slew pending
+     - 58,586 placed
+     - +39.0 (extracted)
+     - 0
+     - +5.2 at FF
+     - -
+     - 0
+     - 7,325.8
+     - ``pass_3_signoff.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

@@ -90,3 +90,20 @@ the tree. That item is the only one left, and stands in the pending list.
      - 0.71%
 
 Its figures are in ``runs/signoff.csv`` (written with ``--record``).
+
+Third run
+---------
+
+The same command, without ``--record``, after the two stale pending rows were
+removed (commit ``231cc2d``, same database). It took 30 minutes.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 469 s
+   PASS  routing      6 of 6 items passed, 964 s
+   PASS  drc          3 of 3 items passed, 1594 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN milarite_stlf (not signed off): 30 passed; open: clocks; not applicable: frozen, antenna, levels
+
+Every check passed but the clock check, whose two slew items are the pending
+rows, and every figure lies within 2% of ``runs/signoff.csv``.

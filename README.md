@@ -18,13 +18,14 @@ design's average density.*
 
 ## Status
 
-**Not signed off.** The block routes clean, passes DRC, LVS and timing in
-both modes at SS, TT and FF, and every check of the sign-off command but one
-passes. The last run (`pass_3_signoff_2`, commit `c296ebc`) failed the clock
-check on the slew of 7 of 6,038 clock pins (64.2 ps at TT against 60 ps),
-which stands in `signoff/pending` with its cause. DRC and LVS failed in that
-run only on two pending rows under which nothing failed any more, and those
-rows are removed.
+**Not signed off: SIGNOFF OPEN.** The block routes clean, passes DRC, LVS
+and timing in both modes at SS, TT and FF, and every check of the sign-off
+command but one passes. The last run (`pass_3_signoff_3`, commit `231cc2d`)
+ended `SIGNOFF OPEN milarite_stlf (not signed off): 30 passed; open: clocks`:
+the slew of 7 of 6,038 clock pins is 64.2 ps at TT against 60 ps, which
+stands in `signoff/pending` with its cause. The figures below come from the
+run before it (`pass_3_signoff_2`, commit `c296ebc`, same database), which
+wrote `runs/signoff.csv`; the last run matched them within 2%.
 
 The RTL is frozen (commit "Freeze the RTL and the outline"). Since the freeze
 it has changed once, for four findings of a second design review (R11 to R14
@@ -70,7 +71,7 @@ and `runs/signoff.csv`), which also passed the bench and gate-level runs,
 equivalence, RTL match, crossings, structure, placement, macros, grid,
 parasitics, corners, constraints, exceptions, goals, and the comparison of
 the committed hand-off set in `handoff/`. CI on a clean clone with an empty
-HOME passed all six steps at commit `7c4c124`. The flow stages of `pass_3`
+HOME passed all six steps at commits `7c4c124` and `231cc2d`. The flow stages of `pass_3`
 were built by `make` in one checkout whose stage keys equal those of the
 commits named; a single `make signoff` from an empty build folder, which
 would take about five hours, has not been run end to end.
