@@ -354,8 +354,9 @@ rules for both corners.
 Open items
 ----------
 
-The block is not signed off. These items are open at the database of
-``pass_3`` and stand in the sign-off pending list with their figures:
+The block is not signed off (the last sign-off run ended open on the clock
+check). These items are open at the database of ``pass_3``, and the first
+stands in the sign-off pending list with its figure:
 
 - The clock-pin slew at TT is 64.2 ps on 7 of 6,038 pins against 60 ps, the
   worst on one leaf net of 8 sinks.
