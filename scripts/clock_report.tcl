@@ -6,21 +6,8 @@ read_sdc $::env(CLOCK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# parasitics: extracted if given, else the global routes' estimate, else the
-# placement estimate with the tree's wire layer
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(CLOCK_SPEF)
-  }
-  set source "extracted $::env(CLOCK_SPEF)"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set source "global route estimate"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set source "placement estimate"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+set source [load_parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]]
 sta::worst_slack_cmd max
 
 # rise arrivals at a clock pin: {clock {corner {min max}}}

@@ -16,18 +16,8 @@ if {[llength [get_nets -quiet clknet_*]]} {
   set clocks ideal
 }
 
-# parasitics: extracted if given, else the global routes' estimate, else the placement estimate
-if {[info exists ::env(SCAN_ENABLE_SPEF)] && $::env(SCAN_ENABLE_SPEF) ne ""} {
-  read_spef $::env(SCAN_ENABLE_SPEF)
-  set source "extracted [file tail $::env(SCAN_ENABLE_SPEF)]"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set source "global route estimate"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set source "placement estimate"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+set source [load_parasitics [expr {[info exists ::env(SCAN_ENABLE_SPEF)] ? $::env(SCAN_ENABLE_SPEF) : ""}]]
 puts "SCAN_EN $corner [file tail $::env(SCAN_ENABLE_ODB)], $source, clocks $clocks"
 
 # The setup multicycle on scan_en in func.sdc gives its tree five core cycles,
