@@ -156,7 +156,7 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 # routed database before the change, so that the stage can run again
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	@rm -f $(STAMPS)/eco-*
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	touch $@
 
