@@ -151,9 +151,10 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# hold, slew and setup repair on the routed block's own extraction, then an
-# incremental route of the nets it touched; 5_3_fillcell.odb stays as the
-# routed database before the change, so that the stage can run again
+# hold, slew and setup repair by threshold-voltage swaps on the routed block's
+# own extraction, written as a swap list and applied to the routed database in
+# a second session; 5_3_fillcell.odb stays as the routed database before the
+# change, so that the stage can run again
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	@rm -f $(STAMPS)/eco-*
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

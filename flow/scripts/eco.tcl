@@ -58,11 +58,22 @@ proc swap {inst flavour reason} {
     error "swap of [$inst getName] to [$master getName] failed"
   }
   utl::info FLW 911 "ECO: [$inst getName] $from -> [$master getName] ($reason)."
+  dict set ::by_hand [$inst getName] 1
   return 1
+}
+
+# the cells that drive a pin's net become SLVT
+proc swap_drivers {pin reason} {
+  set count 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    incr count [swap [sta::sta_to_db_inst [get_cells -of_objects $driver]] SL $reason]
+  }
+  return $count
 }
 
 # slews: the driver of each net over its limit becomes SLVT
 set swapped 0
+set ::by_hand [dict create]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -74,10 +85,7 @@ foreach line [split $report "\n"] {
   if {$pin eq ""} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    incr swapped [swap $inst SL "slew at $pin_name"]
-  }
+  incr swapped [swap_drivers $pin "slew at $pin_name"]
 }
 
 # clock pins: the sign-off limit is 60 ps at TT, which these leaf buffers
@@ -87,10 +95,7 @@ foreach pin [get_pins -quiet */CLK] {
       [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_SS)} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    incr swapped [swap $inst SL "clock slew at [get_full_name $pin]"]
-  }
+  incr swapped [swap_drivers $pin "clock slew at [get_full_name $pin]"]
 }
 
 # setup: threshold-voltage moves only
@@ -147,7 +152,17 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $footprint]} {
   error "ECO: cells were removed"
 }
-utl::info FLW 910 "ECO: $swapped cells swapped by hand, the rest by repair_timing."
+set changed 0
+set by_repair 0
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr changed
+    if {![dict exists $::by_hand [$inst getName]]} {
+      incr by_repair
+    }
+  }
+}
+utl::info FLW 910 "ECO: $changed cells changed threshold voltage: $swapped swaps by the rules above, $by_repair cells by repair_timing."
 
 report_slack after
 report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
