@@ -67,6 +67,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf nets whose sinks spread wider than this (half-perimeter, um) are split
+# after the tree is built, a copy of their buffer driving the far half.
+export CTS_LEAF_SPAN = 30
 export HOLD_SLACK_MARGIN = 10
 
 # The tree clocks each slot's gate ahead of the registers by the delay of the
