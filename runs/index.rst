@@ -196,6 +196,17 @@ otherwise. A dash means that the stage was not reached.
      - -
      - -
      - ``trial_8_gate_clones.rst``
+   * - ``trial_9``
+     - ``349c3f2`` (second try; the first try was uncommitted), on ``pass_3``'s placement
+     - clock tree and repair
+     - 386 clock buffers added
+     - +28.8
+     - 0
+     - +3.3
+     - -
+     - -
+     - -
+     - ``trial_9_leaf_split.rst``
    * - ``freeze_ci``
      - ``07a7302``
      - global placement (CI on a clean clone)
