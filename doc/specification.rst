@@ -380,8 +380,11 @@ Clocks and resets
 table and counter register and the SRAM clocks. ``ring_clk`` (100 MHz,
 asynchronous) enters at the south centre and drives only the ring side of the
 ring node. Clock gating uses ``stlf_clock_gate``, whose test enable is
-``scan_en``, so every register is clocked in shift mode. The SRAM clock pins
-are leaves of the ``core_clk`` tree. Registers on port paths must arrive within
+``scan_en``, so every register is clocked in shift mode. Each SRAM clock pin
+is a leaf of the ``core_clk`` tree with a buffer of its own, at the level of
+the registers' leaf buffers, since one pin loads its net with 25 fF. No leaf
+net's sinks spread over more than 30 um (half-perimeter), which keeps the
+clock-pin slew under its limit. Registers on port paths must arrive within
 the sign-off skew window around the mean clock arrival, because every port
 budget counts from that mean.
 
