@@ -150,10 +150,11 @@ Clocks and resets
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
-own tree against it. In the last sign-off run of ``pass_3`` the mean arrival
-of ``core_clk`` at the registers was 297.0 ps at SS, 213.9 ps at TT and 167.3
-ps at FF, and the registers on port paths stood near that mean at SS (run ``pass_3_signoff_2``: skew 53.8 ps, port skew 31.6 ps).
-``ring_clk`` arrives at 78.3 ps at SS.
+own tree against it. In the sign-off run of ``pass_4`` the mean arrival of
+``core_clk`` at the registers was 300.0 ps at SS, 215.9 ps at TT and 168.8 ps
+at FF, and the registers on port paths stood near that mean at SS (skew 38.8
+ps, port skew 22.6 ps against the 58.8 ps window). ``ring_clk`` arrives at
+77.5 ps at SS. The clock-pin slew is at most 29.0 ps at TT.
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
@@ -223,9 +224,9 @@ The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
 gate's test enable. Its delay at SS and FF is measured on the final routed
 database with extracted parasitics by ``make scan-enable-report``, which fails
 when the latest arrival from the port plus the slew and the setup of a pin
-exceeds five cycles (5,880 ps). On the routed database of ``pass_3`` with the
-sign-off parasitics, the latest arrival was 1,139 ps at SS (681.7 ps at FF)
-with a worst slew of 275 ps, 4,536 ps inside the budget, over 6,070 pins.
+exceeds five cycles (5,880 ps). On the routed database of ``pass_4`` with the
+sign-off parasitics, the latest arrival was 1,123.8 ps at SS (681.6 ps at FF)
+with a worst slew of 259.5 ps, 4,539 ps inside the budget, over 6,070 pins.
 
 Power
 -----
@@ -240,7 +241,7 @@ SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
 core's total limit after the block's 3%.
 
-The sign-off run of ``pass_3`` measured, at TT on the sustained workload
+The sign-off run of ``pass_4`` measured, at TT on the sustained workload
 (``workload`` bench run) with the routed parasitics:
 
 .. list-table::
@@ -250,15 +251,15 @@ The sign-off run of ``pass_3`` measured, at TT on the sustained workload
    * - Figure
      - Value
    * - Total power
-     - 42.50 mW
+     - 42.66 mW
    * - SRAMs (eight macros)
      - 29.10 mW
    * - Clock network
-     - 3.53 mW
+     - 3.68 mW
    * - Leakage
      - 1.15 mW
    * - Static drop, worst rail
-     - 0.71% (4.96 mV) of the 3% limit
+     - 0.71% (4.97 mV) of the 3% limit
 
 The SRAM figures and every timing arc through an SRAM rest on the macro's
 typical-only Liberty view, which sign-off derates to SS and FF, so they are
@@ -314,13 +315,12 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-The views are built from the routed database of ``pass_3`` by ``make
+The views are built from the routed database of ``pass_4`` by ``make
 views``, the timing views from the sign-off run's parasitics, one corner to a
 session and without a driving cell on the clock port. The LEF, the Liberty
 files, the pin order and the SDC of each mode are committed in ``handoff/``,
-and every sign-off run rebuilds them and compares. The block is not signed
-off (see the README), so the views describe a database with open items. The
-SS and FF parasitics are the same file, because the kit has one set of RC
+and every sign-off run rebuilds them and compares. The database is signed off
+(run ``pass_4_release``, see the README). The SS and FF parasitics are the same file, because the kit has one set of RC
 rules for both corners.
 
 .. list-table::
@@ -354,13 +354,16 @@ rules for both corners.
 Open items
 ----------
 
-The block is not signed off (the last sign-off run ended open on the clock
-check). These items are open at the database of ``pass_3``, and the first
-stands in the sign-off pending list with its figure:
+The sign-off pending list is empty: the release run ``pass_4_release`` passed
+every check. These items stay open at the database of ``pass_4``, and none
+of them fails a check:
 
-- The clock-pin slew at TT is 64.2 ps on 7 of 6,038 pins against 60 ps, the
-  worst on one leaf net of 8 sinks.
+- A ``make signoff`` from an empty build folder has run on commit
+  ``349c3f2``; the release candidate ``9f505fd`` adds only the views and the
+  emptied pending list, and has not itself been built from an empty folder.
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
   against the ``core_clk`` rule of the Scan section.
+- Hold at FF is held by 5.2 ps and setup at SS by 17.5 ps; routed repairs are
+  limited to threshold-voltage swaps.

@@ -174,6 +174,28 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,325.8
      - ``pass_3_signoff.rst``
+   * - ``pass_4``
+     - ``349c3f2``, ``make signoff`` from an empty build folder
+     - sign-off, both modes: SIGNOFF FAIL on the committed Liberty and two stale pending rows only
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0 (clock slew 29.0 ps)
+     - 7,411.2
+     - ``pass_4.rst``
+   * - ``pass_4_release``
+     - ``9f505fd``, ``signoff run --release`` on the build of ``pass_4``
+     - sign-off with the release bars
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 7,411.2
+     - ``pass_4.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

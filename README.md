@@ -9,38 +9,57 @@ ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
 `fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
 way).
 
-![Routed layout of pass 3](runs/routed_pass_3.png)
+![Routed layout of pass 4](runs/routed_pass_4.png)
 
-*Routed layout of run `pass_3` (`make picture` on its final database): the
+*Routed layout of run `pass_4` (`make picture` on its final database): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
 design's average density.*
 
 ## Status
 
-**Not signed off: SIGNOFF OPEN.** The block routes clean, passes DRC, LVS
-and timing in both modes at SS, TT and FF, and every check of the sign-off
-command but one passes. The last run (`pass_3_signoff_3`, commit `231cc2d`)
-ended `SIGNOFF OPEN milarite_stlf (not signed off): 30 passed; open: clocks`:
-the slew of 7 of 6,038 clock pins is 64.2 ps at TT against 60 ps, which
-stands in `signoff/pending` with its cause. The figures below come from the
-run before it (`pass_3_signoff_2`, commit `c296ebc`, same database), which
-wrote `runs/signoff.csv`; the last run matched them within 2%.
+**Signed off: SIGNOFF PASS with the release bars** (`signoff run
+signoff/milarite_stlf.toml --release`, run `pass_4_release`, commit
+`9f505fd`, release 1.0 candidate). Every check of the sign-off command passed
+in both modes at SS, TT and FF; `signoff/pending` is empty, and the project's
+own checks (scan shift, scan-enable tree, four-state run, clock report,
+withdrawn shapes, SLVT share, floorplan) passed on the same database.
+
+How the figures were made:
+
+1. `make signoff` on a fresh clone of commit `349c3f2` whose `build` was an
+   empty folder (run `pass_4`, `runs/pass_4.rst`): the whole flow from
+   synthesis to the GDS in 3 hours 14 minutes, then the sign-off parasitics,
+   the views and the sign-off run. That run passed every check but two, both
+   about committed files that the run itself renews: the committed hand-off
+   Liberty was still that of `pass_3` (`rebuilt`), and the two clock-slew rows
+   of `signoff/pending` had nothing left to fail under them. Every figure
+   stayed within 2% of `runs/signoff.csv` (`record`, 19 of 19).
+2. Commit `9f505fd` adds the Liberty files that this run built to
+   `handoff/` and empties `signoff/pending`; it changes no input of any flow
+   stage. `signoff run --release` on its checkout, with the build of `pass_4`,
+   gave `SIGNOFF PASS milarite_stlf: 31 passed; not applicable: frozen,
+   antenna, levels` in 31 minutes, and 97 of its 98 figures equal those of
+   `pass_4` (the other is the RTL simulation's time).
+
+A `make signoff` from an empty build folder on `9f505fd` itself has not been
+run (about 4 hours 15 minutes); that run is what makes the candidate release
+1.0. The flow stages are keyed by content and run at pinned thread counts;
+synthesis, placement and the clock tree of `pass_4` gave the same cell and
+hold-buffer counts as the same stages of `trial_9` in another build folder.
 
 The RTL is frozen (commit "Freeze the RTL and the outline"). Since the freeze
 it has changed once, for four findings of a second design review (R11 to R14
 in *Design review*). The outline was derived at the freeze and is fixed in
 the floorplan generator (see *Specification*, section Floorplan).
 
-Run `pass_3` (`runs/pass_3.rst`) took the RTL through the flow of commit
-`6e5fcf7` to a clean detailed route: the masters whose five or more short
-input pins stand on neighbouring M1 tracks are barred, since they carried
-most of the router's M2 markers, and placement targets the design's average
-density. The route was clean after eight iterations (17,191, 2,697, 1,823,
-120, 17, 1, 1 and 0 markers) in 2 hours 47 minutes on 12 threads. The routed
-repair (`make eco`, `flow/scripts/eco.tcl`) then swaps the threshold voltage
-of 33 cells, which keeps every wire, and applies the list to the routed
-database as the router wrote it (commit `c296ebc`).
+The last open item, the clock-pin slew, was mended in the clock tree
+(`runs/trial_9_leaf_split.rst`): each SRAM clock pin now has a leaf buffer of
+its own, and every leaf whose sinks spread over more than 30 um is split with
+a copy of its buffer. The route was clean after eight iterations (17,763,
+2,547, 2,011, 65, 8, 6, 6 and 0 markers) in 2 hours 30 minutes on 12
+threads, and the routed repair (`make eco`) swapped the threshold voltage of
+22 cells.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,41 +67,39 @@ database as the router wrote it (commit `c296ebc`).
 | Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, all fourteen runs |
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
-| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +39.0 ps (func at SS), +557.0 ps (shift at SS) | `pass_3_signoff_2` |
-| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_3_signoff_2` |
-| Clock latency, skew, port skew (SS) | port registers near the mean arrival (the sign-off clock check) | 297.0 ps, 53.8 ps, 31.6 ps | `pass_3_signoff_2` |
-| Clock-pin slew at TT | 60 ps | **64.2 ps on 7 of 6,038 pins (open)** | `pass_3_signoff_2` |
-| Power at TT, `workload` run | none set | 42.50 mW (SRAMs 29.10 mW, estimates) | `pass_3_signoff_2` |
-| Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_3_signoff_2` |
-| Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_3_signoff_2` |
-| SLVT share | at most 35% | 12.0% synthesized | `make vt-check`, `pass_3` |
-| Outline, keep-outs, pin sides, macro orientation, chains, routing layers | 2:1 at 54% utilization at freeze, and the floorplan's rules | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist); every rule held | `make floorplan-check` on the final database of `pass_3` |
+| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +17.5 ps (func at SS), +557.8 ps (shift at SS) | `pass_4` |
+| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_4` |
+| Clock latency, skew, port skew (SS) | port registers within the sign-off window of the mean arrival (58.8 ps) | 300.0 ps, 38.8 ps, 22.6 ps | `pass_4` |
+| Clock-pin slew at TT | 60 ps | 29.0 ps, 0 of 6,038 pins over | `pass_4` |
+| Power at TT, `workload` run | none set | 42.66 mW (SRAMs 29.10 mW, estimates; clock network 3.68 mW) | `pass_4` |
+| Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_4` |
+| Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_4` |
+| SLVT share | at most 35% | 12.0% synthesized | `make vt-check` on `pass_4` |
+| Outline, keep-outs, pin sides, macro orientation, chains, routing layers | 2:1 at 54% utilization at freeze, and the floorplan's rules | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist), 58.4% placed; every rule held | `make floorplan-check` on the final database of `pass_4` |
 | Core width | at least 200 um | 213.84 um | frozen |
-| Withdrawn SRAM shape | none in the netlist | none | `make shape-check` |
-| Line and branch coverage | 90% | 100%, 100% | `pass_3_signoff_2` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_3_signoff_2` |
-| Planted review faults | each caught | 8 of 8 | `pass_3_signoff_2` |
-| Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations | `make scan-shift` on the final netlist of `pass_3` before the clock-slew swap |
+| Withdrawn SRAM shape | none in the netlist | none | `make shape-check` on `pass_4` |
+| Line and branch coverage | 90% | 100%, 100% | `pass_4` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_4` |
+| Planted review faults | each caught | 8 of 8 | `pass_4` |
+| Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations in 12,810 clock edges | `make scan-shift` on the final netlist of `pass_4` |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
-| Scan-enable tree against its five-cycle multicycle | 5,880 ps | latest arrival 1,139 ps, slew 275 ps at SS | `make scan-enable-report` on `pass_3` with the sign-off parasitics |
+| Scan-enable tree against its five-cycle multicycle | 5,880 ps | latest arrival 1,123.8 ps, slew 259.5 ps at SS, 6,070 pins | `make scan-enable-report` on `pass_4` with the sign-off parasitics |
 
-The sign-off figures come from `pass_3_signoff_2` (`runs/pass_3_signoff.rst`
-and `runs/signoff.csv`), which also passed the bench and gate-level runs,
-equivalence, RTL match, crossings, structure, placement, macros, grid,
-parasitics, corners, constraints, exceptions, goals, and the comparison of
-the committed hand-off set in `handoff/`. CI on a clean clone with an empty
-HOME passed all six steps at commits `7c4c124` and `231cc2d`. The flow stages of `pass_3`
-were built by `make` in one checkout whose stage keys equal those of the
-commits named; a single `make signoff` from an empty build folder, which
-would take about five hours, has not been run end to end.
+The sign-off figures come from the sign-off run of `pass_4` (commit
+`349c3f2`, `runs/pass_4.rst`), which also passed the bench and gate-level
+runs, equivalence, RTL match, crossings, structure, placement, macros, grid,
+parasitics, corners, constraints, exceptions and goals; `pass_4_release`
+judged the same database again on commit `9f505fd`. `runs/signoff.csv` holds
+the figures of `pass_3_signoff_2`, which the runs of `pass_4` matched within
+2%. CI on a clean clone with an empty HOME passed all six steps at commit
+`b3bd43d`; the commits since then change the clock tree's hook script, the
+routed repair, documents and committed views, none of which CI runs.
 
-Open items:
+Open items and known weaknesses (none of them fails a check):
 
-- Clock-pin slew at TT: 64.2 ps on 7 of 6,038 pins against 60 ps, the worst
-  on one leaf net of 8 sinks whose driver is already SLVT. The tree must
-  split or shorten that leaf, which needs a new route; the routed repair can
-  only swap threshold voltages.
-- The slot clock gates are reached about 140 ps before their registers, and
+- A `make signoff` from an empty build folder on the release candidate
+  `9f505fd` has not been run (see above).
+- The slot clock gates are reached about 150 ps before their registers, and
   the enable check keeps a 20 ps repair margin. Splitting the gates among
   their registers (`trial_8`) halved the lead but gave the enable net the
   distance back, so the single gate stays, and its enable budget is stated
@@ -90,6 +107,7 @@ Open items:
 - An incremental detailed route after inserting buffers rerouted every net of
   this block (942,472 markers in its first pass), so routed repairs are
   limited to threshold-voltage swaps, and hold at FF is held by 5.2 ps.
+- Setup at SS is held by 17.5 ps in `pass_4` (39.0 ps in `pass_3`).
 - In `func.sdc` the 1,176 ps limit between the clocks overrides the
   multicycle on `scan_en` into the `ring_clk` flops, whose hold check is off;
   the scan-enable report and the scan-shift assertion hold them to the
