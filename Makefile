@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells macro-places views handoff signoff
+.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells macro-places views handoff signoff signoff-checks
 
 all: test
 
@@ -101,11 +101,17 @@ handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF)) handoff/
 
 # the whole sign-off from a clean checkout: the flow to GDS, the sign-off
-# parasitics and the views built from them, the command, and the project's own checks
+# parasitics and the views built from them, the command, and the project's own
+# checks, which run whatever the verdict; the target fails if either fails
 signoff: finish
 	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/parasitics
 	$(MAKE) views VIEWS_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/parasitics/parasitics)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
+	  $(MAKE) signoff-checks; checks=$$?; \
+	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# the project's own checks on the final database
+signoff-checks:
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) scan-enable-report SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_SPEF_DIR=$(SIGNOFF_OUT)/milarite_stlf/parasitics
 	$(MAKE) xcheck clock-report shape-check vt-check

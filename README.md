@@ -98,7 +98,10 @@ routed repair, documents and committed views, none of which CI runs.
 Open items and known weaknesses (none of them fails a check):
 
 - A `make signoff` from an empty build folder on the release candidate
-  `9f505fd` has not been run (see above).
+  `9f505fd` has not been run (see above). In `pass_4` the recipe stopped at
+  the failed verdict, so its own checks were run by hand with the same
+  arguments; since then `make signoff` runs them whatever the verdict
+  (`make signoff-checks`), which no run has exercised yet.
 - The slot clock gates are reached about 150 ps before their registers, and
   the enable check keeps a 20 ps repair margin. Splitting the gates among
   their registers (`trial_8`) halved the lead but gave the enable net the
@@ -145,6 +148,7 @@ Python 3. `make model` also needs rumur from Debian's packages.
 | `make scan-shift`, `make xcheck` | Scan shift through every chain of the netlist; four-state run of the RTL |
 | `make eco`, `make finish` | Routed repair by threshold-voltage swaps; fill, final report and GDS |
 | `make views`, `make handoff`, `make signoff` | Hand-off views and their committed copies; the whole sign-off from a clean checkout (hours, outside CI) |
+| `make signoff-checks` | The project's own checks on the final database, which `make signoff` runs after the command whatever its verdict |
 | `make scan-enable-report`, `make macro-places` | The scan-enable tree against its multicycle; placed macros for the bank map |
 | `bash .ci/run` | Everything that CI runs |
 
