@@ -92,8 +92,8 @@ parasitics, corners, constraints, exceptions and goals; `pass_4_release`
 judged the same database again on commit `9f505fd`. `runs/signoff.csv` holds
 the figures of `pass_3_signoff_2`, which the runs of `pass_4` matched within
 2%. CI on a clean clone with an empty HOME passed all six steps at commit
-`b3bd43d`; the commits since then change the clock tree's hook script, the
-routed repair, documents and committed views, none of which CI runs.
+`2a44230` in 17 minutes 42 seconds; the commits after it change only
+documents.
 
 Open items and known weaknesses (none of them fails a check):
 
@@ -101,7 +101,8 @@ Open items and known weaknesses (none of them fails a check):
   `9f505fd` has not been run (see above). In `pass_4` the recipe stopped at
   the failed verdict, so its own checks were run by hand with the same
   arguments; since then `make signoff` runs them whatever the verdict
-  (`make signoff-checks`), which no run has exercised yet.
+  (`make signoff-checks`, which passed on the database of `pass_4` at commit
+  `b877255`).
 - The slot clock gates are reached about 150 ps before their registers, and
   the enable check keeps a 20 ps repair margin. Splitting the gates among
   their registers (`trial_8`) halved the lead but gave the enable net the
