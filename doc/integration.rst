@@ -320,8 +320,8 @@ views``, the timing views from the sign-off run's parasitics, one corner to a
 session and without a driving cell on the clock port. The LEF, the Liberty
 files, the pin order and the SDC of each mode are committed in ``handoff/``,
 and every sign-off run rebuilds them and compares. The database is signed off
-(run ``pass_4_release``, see the README). The SS and FF parasitics are the same file, because the kit has one set of RC
-rules for both corners.
+(run ``pass_4_release``, see the README). The SS and FF parasitics are the
+same file, because the kit has one set of RC rules for both corners.
 
 .. list-table::
    :header-rows: 1
