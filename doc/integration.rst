@@ -150,7 +150,7 @@ Clocks and resets
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
-own tree against it. In the sign-off run of ``pass_4`` the mean arrival of
+own tree against it. In the sign-off run of ``pass_5`` the mean arrival of
 ``core_clk`` at the registers was 300.0 ps at SS, 215.9 ps at TT and 168.8 ps
 at FF, and the registers on port paths stood near that mean at SS (skew 38.8
 ps, port skew 22.6 ps against the 58.8 ps window). ``ring_clk`` arrives at
@@ -224,7 +224,7 @@ The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
 gate's test enable. Its delay at SS and FF is measured on the final routed
 database with extracted parasitics by ``make scan-enable-report``, which fails
 when the latest arrival from the port plus the slew and the setup of a pin
-exceeds five cycles (5,880 ps). On the routed database of ``pass_4`` with the
+exceeds five cycles (5,880 ps). On the routed database of ``pass_5`` with the
 sign-off parasitics, the latest arrival was 1,123.8 ps at SS (681.6 ps at FF)
 with a worst slew of 259.5 ps, 4,539 ps inside the budget, over 6,070 pins.
 
@@ -241,7 +241,7 @@ SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
 core's total limit after the block's 3%.
 
-The sign-off run of ``pass_4`` measured, at TT on the sustained workload
+The sign-off run of ``pass_5`` measured, at TT on the sustained workload
 (``workload`` bench run) with the routed parasitics:
 
 .. list-table::
@@ -315,12 +315,13 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-The views are built from the routed database of ``pass_4`` by ``make
+The views are built from the routed database of ``pass_5`` by ``make
 views``, the timing views from the sign-off run's parasitics, one corner to a
 session and without a driving cell on the clock port. The LEF, the Liberty
 files, the pin order and the SDC of each mode are committed in ``handoff/``,
 and every sign-off run rebuilds them and compares. The database is signed off
-(run ``pass_4_release``, see the README). The SS and FF parasitics are the
+(release 1.0, commit ``707e221``, runs ``pass_5`` and ``pass_5_release``;
+see the README). The SS and FF parasitics are the
 same file, because the kit has one set of RC rules for both corners.
 
 .. list-table::
@@ -354,13 +355,11 @@ same file, because the kit has one set of RC rules for both corners.
 Open items
 ----------
 
-The sign-off pending list is empty: the release run ``pass_4_release`` passed
-every check. These items stay open at the database of ``pass_4``, and none
-of them fails a check:
+The sign-off pending list is empty: ``make signoff`` from an empty build
+folder on the release commit ``707e221`` (run ``pass_5``) and the release run
+on its result (``pass_5_release``) passed every check. These items stay open
+at the database of release 1.0, and none of them fails a check:
 
-- A ``make signoff`` from an empty build folder has run on commit
-  ``349c3f2``; the release candidate ``9f505fd`` adds only the views and the
-  emptied pending list, and has not itself been built from an empty folder.
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only

@@ -196,6 +196,28 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,411.2
      - ``pass_4.rst``
+   * - ``pass_5``
+     - ``707e221`` (release 1.0), ``make signoff`` from an empty build folder
+     - sign-off, both modes: SIGNOFF PASS; own checks passed
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0 (clock slew 29.0 ps)
+     - 7,411.2
+     - ``pass_5.rst``
+   * - ``pass_5_release``
+     - ``707e221``, ``signoff run --release`` on the build of ``pass_5``
+     - sign-off with the release bars: SIGNOFF PASS
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 7,411.2
+     - ``pass_5.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

@@ -9,44 +9,33 @@ ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
 `fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
 way).
 
-![Routed layout of pass 4](runs/routed_pass_4.png)
+![Routed layout of pass 4 and release 1.0](runs/routed_pass_4.png)
 
-*Routed layout of run `pass_4` (`make picture` on its final database): the
+*Routed layout of run `pass_4` (`make picture` on its final database, whose
+DEF is the same file as that of `pass_5`, release 1.0): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
 design's average density.*
 
 ## Status
 
-**Signed off: SIGNOFF PASS with the release bars** (`signoff run
-signoff/milarite_stlf.toml --release`, run `pass_4_release`, commit
-`9f505fd`, release 1.0 candidate). Every check of the sign-off command passed
-in both modes at SS, TT and FF; `signoff/pending` is empty, and the project's
-own checks (scan shift, scan-enable tree, four-state run, clock report,
-withdrawn shapes, SLVT share, floorplan) passed on the same database.
+**Release 1.0, commit `707e221`: SIGNOFF PASS with the release bars.**
+`make signoff` on a fresh clone of `707e221` whose `build` was an empty
+folder (run `pass_5`, `runs/pass_5.rst`) built everything from the committed
+files, from synthesis to the GDS in 3 hours 36 minutes, then the sign-off
+parasitics and the views, and its sign-off run gave `SIGNOFF PASS
+milarite_stlf: 31 passed; not applicable: frozen, antenna, levels`; the
+project's own checks inside it (scan shift, scan-enable tree, four-state
+run, clock report, withdrawn shapes, SLVT share, floorplan) passed on the
+same database. `signoff run --release` on the same checkout and build (run
+`pass_5_release`) passed too. `signoff/pending` is empty. Every check of the
+sign-off command passed in both modes at SS, TT and FF.
 
-How the figures were made:
-
-1. `make signoff` on a fresh clone of commit `349c3f2` whose `build` was an
-   empty folder (run `pass_4`, `runs/pass_4.rst`): the whole flow from
-   synthesis to the GDS in 3 hours 14 minutes, then the sign-off parasitics,
-   the views and the sign-off run. That run passed every check but two, both
-   about committed files that the run itself renews: the committed hand-off
-   Liberty was still that of `pass_3` (`rebuilt`), and the two clock-slew rows
-   of `signoff/pending` had nothing left to fail under them. Every figure
-   stayed within 2% of `runs/signoff.csv` (`record`, 19 of 19).
-2. Commit `9f505fd` adds the Liberty files that this run built to
-   `handoff/` and empties `signoff/pending`; it changes no input of any flow
-   stage. `signoff run --release` on its checkout, with the build of `pass_4`,
-   gave `SIGNOFF PASS milarite_stlf: 31 passed; not applicable: frozen,
-   antenna, levels` in 31 minutes, and 97 of its 98 figures equal those of
-   `pass_4` (the other is the RTL simulation's time).
-
-A `make signoff` from an empty build folder on `9f505fd` itself has not been
-run (about 4 hours 15 minutes); that run is what makes the candidate release
-1.0. The flow stages are keyed by content and run at pinned thread counts;
-synthesis, placement and the clock tree of `pass_4` gave the same cell and
-hold-buffer counts as the same stages of `trial_9` in another build folder.
+The figures below are those of `pass_5`. Its final netlist and DEF are byte
+for byte those of `pass_4` (commit `349c3f2`, the same flow inputs), and 97
+of the sign-off run's 98 figures equal those of `pass_4` (the other is the
+RTL simulation's time). The flow stages are keyed by content and run at
+pinned thread counts.
 
 The RTL is frozen (commit "Freeze the RTL and the outline"). Since the freeze
 it has changed once, for four findings of a second design review (R11 to R14
@@ -67,42 +56,37 @@ threads, and the routed repair (`make eco`) swapped the threshold voltage of
 | Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, all fourteen runs |
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
-| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +17.5 ps (func at SS), +557.8 ps (shift at SS) | `pass_4` |
-| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_4` |
-| Clock latency, skew, port skew (SS) | port registers within the sign-off window of the mean arrival (58.8 ps) | 300.0 ps, 38.8 ps, 22.6 ps | `pass_4` |
-| Clock-pin slew at TT | 60 ps | 29.0 ps, 0 of 6,038 pins over | `pass_4` |
-| Power at TT, `workload` run | none set | 42.66 mW (SRAMs 29.10 mW, estimates; clock network 3.68 mW) | `pass_4` |
-| Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_4` |
-| Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_4` |
-| SLVT share | at most 35% | 12.0% synthesized | `make vt-check` on `pass_4` |
-| Outline, keep-outs, pin sides, macro orientation, chains, routing layers | 2:1 at 54% utilization at freeze, and the floorplan's rules | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist), 58.4% placed; every rule held | `make floorplan-check` on the final database of `pass_4` |
+| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +17.5 ps (func at SS), +557.8 ps (shift at SS) | `pass_5` |
+| Hold at SS, TT and FF, both modes | 0 ps | +5.2 ps at FF | `pass_5` |
+| Clock latency, skew, port skew (SS) | port registers within the sign-off window of the mean arrival (58.8 ps) | 300.0 ps, 38.8 ps, 22.6 ps | `pass_5` |
+| Clock-pin slew at TT | 60 ps | 29.0 ps, 0 of 6,038 pins over | `pass_5` |
+| Power at TT, `workload` run | none set | 42.66 mW (SRAMs 29.10 mW, estimates; clock network 3.68 mW) | `pass_5` |
+| Static IR drop | 3% per rail | 0.71% (4.97 mV), supplies at the M9 pins | `pass_5` |
+| Routing, DRC, LVS | clean | 0 router and rule markers, 0 judged deck markers, no short or open | `pass_5` |
+| SLVT share | at most 35% | 12.0% synthesized | `make vt-check` on `pass_5` |
+| Outline, keep-outs, pin sides, macro orientation, chains, routing layers | 2:1 at 54% utilization at freeze, and the floorplan's rules | 218.16 x 109.08 um die, 54.0% (frozen netlist), 54.9% (this netlist), 58.4% placed; every rule held | `make floorplan-check` on the final database of `pass_5` |
 | Core width | at least 200 um | 213.84 um | frozen |
-| Withdrawn SRAM shape | none in the netlist | none | `make shape-check` on `pass_4` |
-| Line and branch coverage | 90% | 100%, 100% | `pass_4` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_4` |
-| Planted review faults | each caught | 8 of 8 | `pass_4` |
-| Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations in 12,810 clock edges | `make scan-shift` on the final netlist of `pass_4` |
+| Withdrawn SRAM shape | none in the netlist | none | `make shape-check` on `pass_5` |
+| Line and branch coverage | 90% | 100%, 100% | `pass_5` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `pass_5` |
+| Planted review faults | each caught | 8 of 8 | `pass_5` |
+| Scan shift, 17 chains, and the scan-enable protocol | every chain | 6,038 flops, 0 mismatches of 2,304 bits per chain; scan_en assertion 0 violations in 12,810 clock edges | `make scan-shift` on the final netlist of `pass_5` |
 | No unknown control output after reset | none | none | `make xcheck` (Icarus) |
-| Scan-enable tree against its five-cycle multicycle | 5,880 ps | latest arrival 1,123.8 ps, slew 259.5 ps at SS, 6,070 pins | `make scan-enable-report` on `pass_4` with the sign-off parasitics |
+| Scan-enable tree against its five-cycle multicycle | 5,880 ps | latest arrival 1,123.8 ps, slew 259.5 ps at SS, 6,070 pins | `make scan-enable-report` on `pass_5` with the sign-off parasitics |
 
-The sign-off figures come from the sign-off run of `pass_4` (commit
-`349c3f2`, `runs/pass_4.rst`), which also passed the bench and gate-level
-runs, equivalence, RTL match, crossings, structure, placement, macros, grid,
-parasitics, corners, constraints, exceptions and goals; `pass_4_release`
-judged the same database again on commit `9f505fd`. `runs/signoff.csv` holds
-the figures of `pass_3_signoff_2`, which the runs of `pass_4` matched within
-2%. CI on a clean clone with an empty HOME passed all six steps at commit
-`2a44230` in 17 minutes 42 seconds; the commits after it change only
+The sign-off figures come from the sign-off run inside `make signoff` of
+`pass_5` (commit `707e221`, `runs/pass_5.rst`), which also passed the bench
+and gate-level runs, equivalence, RTL match, crossings, structure, placement,
+macros, grid, parasitics, corners, constraints, exceptions and goals;
+`pass_5_release` judged the same database with the release bars.
+`runs/signoff.csv` holds the figures of `pass_3_signoff_2`, which the runs of
+`pass_4` and `pass_5` matched within 2%. CI on a clean clone with an empty
+HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds and
+at `a58ddf1` in 19 minutes 36 seconds; the commits after it change only
 documents.
 
 Open items and known weaknesses (none of them fails a check):
 
-- A `make signoff` from an empty build folder on the release candidate
-  `9f505fd` has not been run (see above). In `pass_4` the recipe stopped at
-  the failed verdict, so its own checks were run by hand with the same
-  arguments; since then `make signoff` runs them whatever the verdict
-  (`make signoff-checks`, which passed on the database of `pass_4` at commit
-  `b877255`).
 - The slot clock gates are reached about 150 ps before their registers, and
   the enable check keeps a 20 ps repair margin. Splitting the gates among
   their registers (`trial_8`) halved the lead but gave the enable net the
@@ -111,7 +95,8 @@ Open items and known weaknesses (none of them fails a check):
 - An incremental detailed route after inserting buffers rerouted every net of
   this block (942,472 markers in its first pass), so routed repairs are
   limited to threshold-voltage swaps, and hold at FF is held by 5.2 ps.
-- Setup at SS is held by 17.5 ps in `pass_4` (39.0 ps in `pass_3`).
+- Setup at SS is held by 17.5 ps in `pass_4` and `pass_5` (39.0 ps in
+  `pass_3`).
 - In `func.sdc` the 1,176 ps limit between the clocks overrides the
   multicycle on `scan_en` into the `ring_clk` flops, whose hold check is off;
   the scan-enable report and the scan-shift assertion hold them to the
