@@ -81,9 +81,9 @@ macros, grid, parasitics, corners, constraints, exceptions and goals;
 `pass_5_release` judged the same database with the release bars.
 `runs/signoff.csv` holds the figures of `pass_3_signoff_2`, which the runs of
 `pass_4` and `pass_5` matched within 2%. CI on a clean clone with an empty
-HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds and
-at `a58ddf1` in 19 minutes 36 seconds; the commits after it change only
-documents.
+HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds, at
+`a58ddf1` in 19 minutes 36 seconds and at `dd9df67` (the records of release
+1.0) in 19 minutes 6 seconds.
 
 Open items and known weaknesses (none of them fails a check):
 
