@@ -115,8 +115,8 @@ start.
 
 The shape and SLVT checks also ran on their bad cases
 (``tests/cases/withdrawn_shape.v``, ``tests/cases/slvt_heavy.v``) and failed
-them, as they must. Each of these lines that the record of ``pass_4`` carries is the same
-there.
+them, as they must. Each of these lines that the record of ``pass_4``
+carries is the same there.
 
 Release judgement
 -----------------
