@@ -4,6 +4,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/milarite_stlf.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_PAIR_CORES ?= 7
 
 include $(wildcard mk/*.mk)
 
@@ -103,12 +104,21 @@ handoff:
 # the whole sign-off from a clean checkout: the flow to GDS, the sign-off
 # parasitics and the views built from them, the command, and the project's own
 # checks, which run whatever the verdict; the target fails if either fails
-signoff: finish
+# release 1.0 and ECO 1 from the same build: parasitics and views of each, then
+# the two sign-off runs side by side, each followed by its own checks
+signoff: finish eco1-finish
 	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/parasitics
+	signoff run $(ECO1_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1-parasitics
 	$(MAKE) views VIEWS_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/parasitics/parasitics)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); verdict=$$?; \
-	  $(MAKE) signoff-checks; checks=$$?; \
-	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+	$(MAKE) eco1-views ECO1_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/eco1-parasitics/parasitics)
+	mkdir -p $(SIGNOFF_OUT)
+	( signoff run $(CONFIG) -j $(SIGNOFF_PAIR_CORES); echo $$? > $(SIGNOFF_OUT)/base.verdict; \
+	  $(MAKE) signoff-checks > $(SIGNOFF_OUT)/base-checks.log 2>&1; echo $$? > $(SIGNOFF_OUT)/base.checks ) & \
+	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_PAIR_CORES); echo $$? > $(SIGNOFF_OUT)/eco1.verdict; \
+	  $(MAKE) signoff-checks-eco1 > $(SIGNOFF_OUT)/eco1-checks.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco1.checks ) & \
+	wait
+	tail -n 3 $(SIGNOFF_OUT)/base-checks.log $(SIGNOFF_OUT)/eco1-checks.log
+	[ "$$(cat $(SIGNOFF_OUT)/base.verdict $(SIGNOFF_OUT)/base.checks $(SIGNOFF_OUT)/eco1.verdict $(SIGNOFF_OUT)/eco1.checks)" = "$$(printf '0\n0\n0\n0')" ]
 
 # the project's own checks on the final database
 signoff-checks:

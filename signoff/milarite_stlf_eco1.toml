@@ -7,7 +7,7 @@ stage = "6_final"
 variant = "eco1"
 
 [files]
-synth = "build/eco1/synth/1_2_yosys.v"
+synth = "build/flow/results/asap7/milarite_stlf/eco1/1_2_yosys.v"
 odb = "build/flow/results/asap7/milarite_stlf/$variant/$stage.odb"
 gds = "build/flow/results/asap7/milarite_stlf/$variant/6_final.gds"
 
@@ -45,3 +45,44 @@ scheme = "qualified"
 from = ["u_ring_node.response_data"]
 to = ["u_ring_node.waiting_data"]
 reason = "held by the core side while ack is high; the ring side loads it only at an edge where the synchronized ack is high"
+
+[frozen]
+start = "build/flow/results/asap7/milarite_stlf/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_ring_node.control[2]$_SDFFE_PN0P_", "u_ring_node.control[3]$_SDFFE_PN0P_"]
+reason = "the two new CONTROL flops hang on the clock leaf of CONTROL bit 0, the only change to the tree"
+
+# The patch is 26 cells, and a route that keeps its neighbours moves few other
+# nets; a larger figure means the router or the placer reopened the layout.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
+
+[[rebuilt]]
+committed = "handoff/eco1/milarite_stlf.lef"
+built = "build/eco1/views/milarite_stlf.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/milarite_stlf_*.lib"
+built = "build/eco1/views/milarite_stlf_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/milarite_stlf.pins.csv"
+built = "build/eco1/views/milarite_stlf.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/eco1/milarite_stlf_*.sdc"
+built = "build/eco1/views/milarite_stlf_*.sdc"
