@@ -361,7 +361,9 @@ L1 cycle, by a training write or by the initialization sweep. A blocked lookup
 gives no prediction and the load does not train. Otherwise the load *hits* in
 the lowest way w whose entry is valid and has the load's tag. The prediction is
 *used* when the load hits, prediction is enabled (``CONTROL.predict``) and the
-entry's confidence is at least ``THRESHOLD.forward``.
+entry's confidence is at least ``THRESHOLD.forward``. Changed in ECO 1 (release
+1.1): the load's pipe must also be on, that is CONTROL bit 2+p (``pipe_off``)
+must be 0 (see Pipe off).
 
 **Forwarding.** For a used prediction, each source s with a non-zero mask names
 the store ``X = sqtail - distance`` in slot ``j = slot(X)``. The source is
@@ -500,6 +502,51 @@ requests ahead, so the block keeps a record of the last four writes.
 is the first after the core reset, see Resets) every way of set i is written with an
 all-zero entry in cycle i. Loads whose L1 cycle falls in the sweep are blocked.
 
+Pipe off
+--------
+
+Changed in ECO 1 (release 1.1). In release 1.0 CONTROL has no ``pipe_off``
+field, bits 3:2 read 0 and a write to them is ignored, and ``CONTROL.predict``
+alone enables forwarding on both pipes.
+
+The core can turn off forwarding on one load pipe and keep training from both,
+to take a pipe whose forwarded data is in doubt out of service or to measure
+what each pipe gains from forwarding. While CONTROL bit 2+p is 1, no prediction
+of pipe p is used, exactly as if ``CONTROL.predict`` were 0 for that pipe
+alone. Every load of pipe p still gets its ``fwdp_valid`` cycle with its ID, and
+``fwdp_bytes`` and ``fwdp_data`` are 0. Its lookup, verification and training
+follow their usual rules, as do the counters, and the other pipe is not
+affected. The bits are read and written like the rest of CONTROL and take
+effect under the same rule as ``CONTROL.predict`` (see Ring node). A core reset
+clears both bits, and a ring reset leaves them as they are. With both bits set
+the block behaves as with ``CONTROL.predict`` = 0.
+
+Nothing is delivered to a load of a pipe that is off, so it is verified as a
+load whose prediction was not used. Its verdict is replay when some read byte
+has a youngest writer or its ``mvp_far`` bit set, which means every load whose
+match vector shows a store for a byte that it reads. A load whose read bytes no
+store writes, in the window or beyond it, keeps its forwarded data, which is
+empty.
+
+These replays train the table as any other replay does, when training is
+enabled and the lookup was not blocked. A hit whose pattern is right and names
+a store is also a replay here, so it rewrites its way with confidence
+min(c + 1, 3), where a used and confirmed prediction would have kept the data
+and made no request. Training writes go to both copies, and a load of either
+pipe whose L1 cycle is a write cycle is blocked, so the replays of a pipe that
+is off cost lookup cycles on both pipes. The limit of one write in eight
+cycles still holds, and requests beyond the queue's four entries are dropped
+and counted in ``TRAIN_DROPPED`` as usual.
+
+The counters keep their definitions and add the events of both pipes.
+``LOADS`` and ``PROTOCOL_ERRORS`` are not affected by the bits. ``BLOCKED``
+also counts the loads of both pipes that the extra training writes block.
+``FORWARDED`` counts loads with ``fwdp_bytes`` not 0, so it counts no load of a
+pipe that is off. ``REPLAYS`` counts every replay of that pipe, also those of
+loads whose prediction was right but not used. ``TRAIN_WRITES``,
+``TRAIN_DROPPED`` and ``ALLOC_DROPPED`` count the requests of both pipes, which
+include the extra requests of a pipe that is off.
+
 Ring node
 ---------
 
@@ -547,7 +594,10 @@ at the edge after the access completes, ahead of any other flit.
      - rw
      - 0x3
      - Bit 0 ``predict``: forwarding enabled. Bit 1 ``train``: training
-       enabled. Other bits read 0
+       enabled. Bits 3:2 ``pipe_off``, rw, reset 0: bit 2+p set turns off
+       forwarding on load pipe p (see Pipe off). Other bits read 0.
+       Changed in ECO 1 (release 1.1): ``pipe_off`` is new, and in release
+       1.0 bits 3:2 read 0 and ignore writes
    * - 1
      - THRESHOLD
      - rw
