@@ -12,9 +12,11 @@ include $(wildcard mk/*.mk)
 
 all: test
 
-# the test command of the project: lock, design rules, testbench, coverage and mutants
-test:
+# the test command of the project: lock, design rules, testbench, coverage and
+# mutants, of release 1.0 and of ECO 1's patched sources
+test: eco1-source
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test-eco1
 
 lock:
 	signoff lock

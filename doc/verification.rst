@@ -293,10 +293,108 @@ the core words flag, and prints ``FIGURE loads_per_cycle`` as that count over
 2,048. The expected values are 87.5 and 2.0. Every run also prints
 ``FIGURE cycles`` with its core cycle count.
 
+ECO 1 runs
+----------
+
+ECO 1 adds the ``pipe_off`` bits to CONTROL. Its RTL, testbench, generator
+and model are the frozen files with ``eco/eco1.patch`` applied in a copy under
+``build/eco1/src``, and its vectors are made there from the patched model. The
+patched testbench reads them from ``build/eco1/src/tb/vectors``. Bit 1 of
+the figures word in ``NAME.meta.hex`` marks a run that prints the pipe-off
+figures, and bit 2 names the pipe that is off. In ``ring_regs`` the CONTROL
+write with every bit set becomes a write of ``0xFFFFF3``, so that bits 23:4
+are still the ones outside the field and the traffic behind the write still
+has both pipes on. ECO 1 adds two runs to the ten above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Run
+     - Core cycles
+     - Content
+   * - ``pipe_off``
+     - 6,956
+     - A full store and a learned load on both pipes in every cycle, at a
+       forward threshold of 0. Each pipe turned off and on under traffic,
+       both pipes off, both bits swapped in one write, and the bits with
+       ``predict`` or ``train`` off. After every write CONTROL is read back,
+       and on both pipes the load of two cycles before the access cycle must
+       use the old bits and the load of the cycle before it, the first whose
+       L2 cycle starts after the write, the new ones. A core reset in
+       mid-traffic with both bits set, after which CONTROL reads 3 and both
+       pipes forward again. Two figure windows, described below.
+   * - ``core_wait``
+     - 6,078
+     - ``ring_clk`` at 200 ns. A request while the synchronized ready flag is
+       low and no access is open, answered with an error response. Twice, a
+       CONTROL write taken at the first ring edge after the ready flag falls
+       for a core reset of 8 and of 40 cycles: the request outlasts the reset
+       and the sweep, the core side waits 81 and 49 cycles with ``req`` high
+       and the core ready, the ring side abandons the access with an error
+       response, and CONTROL still reads 3.
+
+At the ring period of the port table the ring side sees the ready flag fall
+within three ring cycles and drops every open request long before the sweep
+ends, so the core side's wait for ``req`` to fall after a reset (R3 in *Design
+review*) cannot be reached. ``core_wait`` therefore runs the ring clock 20
+times slower. An open request then lasts two ring periods (400 ns) after the
+flag falls, longer than a short reset and the sweep (about 310 ns), while the
+flag stays low for longer than one ring period, so the ring side still sees
+it fall. Its first request makes the planted fault of R3 fail on a mismatch
+of its own, because the design answers it with an error response through
+the not-ready path, which R13's fault leaves alone.
+
+Because rule 1 writes confidence 0, the replays of a pipe that is off bring
+the entries of its loads back to confidence 0, and at the reset threshold such
+a load is not forwarded again until it has been learned anew. ``pipe_off``
+sets a forward threshold of 0 for its checks of the first load after each
+write.
+
+The twelve runs of ECO 1 are 56,540 core cycles, take 5.4 MB of vectors and
+about 1.5 s in Verilator at RTL.
+
+Pipe-off figures
+----------------
+
+``pipe_off`` measures two windows in the same traffic, each set up as the
+workload's: loads paused, CONTROL written, ``LOADS`` and ``BLOCKED`` cleared,
+the pipeline and training queue empty, then loads on both pipes in every
+cycle of whole 8-cycle passes. The generator measures the first window, 1,024
+cycles with both pipes on, from the model. The second, 2,048 cycles with pipe
+0 off, is flagged in the core words, and the testbench prints
+``FIGURE off_lookup_pct`` from ``LOADS`` and ``BLOCKED`` read through the ring
+after the window, and ``FIGURE off_other_loads_per_cycle`` and
+``FIGURE off_other_forwarded_per_cycle`` from the count of ``fwd1_valid``, and
+of ``fwd1_valid`` with ``fwd1_bytes`` not 0, over 2,048 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Lookups not blocked
+     - Pipe 1 loads per cycle
+     - Pipe 1 forwarded loads per cycle
+   * - Both pipes on
+     - 100.0%
+     - 1.000
+     - 1.000
+   * - Pipe 0 off
+     - 87.5%
+     - 1.000
+     - 0.875
+
+With pipe 0 off every one of its loads replays and trains, and its requests
+keep the training queue full, so a training write every 8 cycles blocks the
+lookups of both pipes. Pipe 1 still has a load accepted in every cycle but
+loses the prediction of one load in eight.
+
 Running
 -------
 
 ``make vectors`` regenerates ``tb/vectors`` from the model, which takes about
 10 s. ``make sim`` builds the testbench in ``build/bench`` with Verilator and
 runs every run, or only ``TEST=NAME``, with ``+period_ns=1.176``. Each run's
-log is ``build/bench/NAME.log``.
+log is ``build/bench/NAME.log``. ``make eco1-source`` makes ECO 1's copy and
+its vectors in about 8 s, and ``signoff/milarite_stlf_eco1.toml`` runs its
+twelve runs.

@@ -185,23 +185,29 @@ set flop_master [[$control0 getMaster] getName]
 regsub {SDFH\w*_ASAP7} $flop_master SDFHx1_ASAP7 flop_master
 set clock_net [[$control0 findITerm CLK] getNet]
 set scan_enable [[$control0 findITerm SE] getNet]
-# the chain goes on from bit 0's output, maybe through hold buffers, to the
-# next flop's scan input; the new flops go in just ahead of that input
-proc scan_successor {net} {
-  set front [list $net]
+# The chain goes on from bit 0's output, maybe through hold buffers, to the
+# next flop's scan input. The new flops go in right after bit 0, on its own
+# clock leaf, so that the buffers stay on the link into the next flop.
+proc scan_link {net} {
+  set front {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend front [list $iterm $iterm]
+    }
+  }
   for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
     set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          return $iterm
-        }
-        if {[regexp {^(BUF|HB)} $master]} {
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
+    foreach entry $front {
+      lassign $entry iterm first
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $first
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend next [list $load $first]
+          }
         }
       }
     }
@@ -209,11 +215,11 @@ proc scan_successor {net} {
   }
   return ""
 }
-set successor [scan_successor [[$control0 findITerm QN] getNet]]
-if {$successor eq ""} {
-  error "ECO: no scan successor of [$control0 getName]"
+set link [scan_link [[$control0 findITerm QN] getNet]]
+if {$link eq ""} {
+  error "ECO: no scan link after [$control0 getName]"
 }
-set chain_next [$successor getNet]
+set chain_next [[$control0 findITerm QN] getNet]
 
 foreach bit {2 3} {
   set flop_name [regsub {\\\[0\\\]\$_SDFFE_PN1P_$} [$control0 getName] "\\\[$bit\\\]\$_SDFFE_PN0P_"]
@@ -231,7 +237,7 @@ foreach bit {2 3} {
   set chain_next [[$cell findITerm QN] getNet]
   dict set ::registers u_ring_node.control\[$bit\] $cell
 }
-attach $successor $chain_next
+attach $link $chain_next
 
 # core-side register access: the write and read decode of CONTROL, built from
 # register outputs (each QN, so every input below is inverted)

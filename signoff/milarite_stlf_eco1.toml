@@ -86,3 +86,45 @@ built = "build/eco1/views/milarite_stlf.pins.csv"
 [[rebuilt]]
 committed = "handoff/eco1/milarite_stlf_*.sdc"
 built = "build/eco1/views/milarite_stlf_*.sdc"
+
+[[fault]]
+patch = "tests/faults/eco1/r1_flush_misses_captured_data.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+patch = "tests/faults/eco1/r2_macro_model_ors_writes.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/eco1/r3_ring_side_ignores_core_ready.patch"
+fails = "bench:run/test=core_wait"
+
+[[fault]]
+patch = "tests/faults/eco1/r4_no_age_guard.patch"
+fails = "bench:run/test=store_order"
+
+[[fault]]
+name = "r11_crossing_without_far"
+patch = "tests/faults/eco1/r11_crossing_without_far.patch"
+command = "python3 build/eco1/src/tb/gen_vectors.py --out build/eco1/src/tb/vectors"
+says = "keeps stale lanes"
+
+[[fault]]
+patch = "tests/faults/eco1/r12_every_byte_read.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/eco1/r13_abandon_unanswered.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/eco1/r14_flit_behind_response_lost.patch"
+fails = "bench:run/test=ring_regs"
+
+[[fault]]
+patch = "tests/faults/eco1/pipe_off_bit_ignored.patch"
+fails = "bench:run/test=pipe_off"
+
+[[fault]]
+patch = "tests/faults/eco1/pipe_off_gates_other_pipe.patch"
+fails = "bench:run/test=pipe_off"
