@@ -515,8 +515,8 @@ what each pipe gains from forwarding. While CONTROL bit 2+p is 1, no prediction
 of pipe p is used, exactly as if ``CONTROL.predict`` were 0 for that pipe
 alone. Every load of pipe p still gets its ``fwdp_valid`` cycle with its ID, and
 ``fwdp_bytes`` and ``fwdp_data`` are 0. Its lookup, verification and training
-follow their usual rules, as do the counters, and the other pipe is not
-affected. The bits are read and written like the rest of CONTROL and take
+follow their usual rules, as do the counters, and the other pipe's
+predictions are used as before. The bits are read and written like the rest of CONTROL and take
 effect under the same rule as ``CONTROL.predict`` (see Ring node). A core reset
 clears both bits, and a ring reset leaves them as they are. With both bits set
 the block behaves as with ``CONTROL.predict`` = 0.
@@ -537,6 +537,17 @@ pipe whose L1 cycle is a write cycle is blocked, so the replays of a pipe that
 is off cost lookup cycles on both pipes. The limit of one write in eight
 cycles still holds, and requests beyond the queue's four entries are dropped
 and counted in ``TRAIN_DROPPED`` as usual.
+
+The other pipe shares the table, so a pipe that is off can still lower its
+forwarding. Where both pipes run the same loads, the replays of the pipe that
+is off keep rewriting the ways that the other pipe uses, and a request that
+finds its way written since its lookup writes it with confidence 0 (rule 1
+under Write). Those ways then stay below ``THRESHOLD.forward`` for much of the
+time. In the bench run ``pipe_off``, whose pipes run different loads, pipe 1
+took 1.000 loads per cycle and forwarded 0.875 per cycle while pipe 0 was off,
+with 87.5% of lookups not blocked. With the same loads on both pipes the
+reference model (not a bench run) gave 0.753 forwarded loads per cycle on pipe
+1, and 0.812 still 2,048 cycles after pipe 0 was turned on again.
 
 The counters keep their definitions and add the events of both pipes.
 ``LOADS`` and ``PROTOCOL_ERRORS`` are not affected by the bits. ``BLOCKED``
