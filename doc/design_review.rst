@@ -202,3 +202,55 @@ expects the check that the sign-off configuration names for it to fail.
        once and in order within two ring cycles, and every request is
        answered within five. Planted fault
        ``r14_flit_behind_response_lost``.
+
+ECO 1
+-----
+
+ECO 1 (CONTROL bits 3:2, ``pipe_off``; see *Interface and behaviour*, section
+Pipe off) was read the same way, against the change as asked for and the
+documents, the patched RTL and model, the two new bench runs and the hand
+patch of the routed netlist. The netlist patch was evaluated gate by gate
+against the patched RTL and no fault was found in it, the RTL, the model or
+the runs. The findings concern the documents and the reach of one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Eight loads issue on both pipes in the same cycles at THRESHOLD 0xd,
+       and the table is trained. Pipe 0 is turned off. Both pipes' requests
+       for an entry meet in one cycle, the second rewrites the way at
+       confidence 0 (rule 1), and pipe 1 forwards 0.753 loads per cycle in
+       the reference model, and 0.8125 after pipe 0 is turned on again, for
+       as long as the pipes share the loads. The first text described the
+       loss as temporary.
+     - *Interface and behaviour*, section Pipe off, states the loss, that it
+       lasts while the pipes share loads, and that clearing ``CONTROL.train``
+       while a pipe is off avoids it. Rule 1 is release 1.0's and stays.
+     - No bench run; the figures are the reference model's. Listed in the
+       README as open.
+   * - E2
+     - low
+     - The first text quoted forwarding figures for shared loads that no
+       file of the project produces, without their THRESHOLD.
+     - Those figures were taken out. The figures of the section come from
+       bench run ``pipe_off``.
+     - Bench run ``pipe_off`` (its FIGURE lines).
+   * - E3
+     - low
+     - R3's core-side wait for the request to fall after a core reset cannot
+       be reached with ``ring_clk`` at the specified 100 MHz, because the
+       ring side drops an open request long before the initialization sweep
+       ends.
+     - None in the RTL. Bench run ``core_wait`` reaches it with ``ring_clk``
+       at 5 MHz, twice, and R3's planted fault now fails there on its own
+       first mismatch.
+     - Bench run ``core_wait``. Planted fault
+       ``r3_ring_side_ignores_core_ready`` in the ECO configuration.

@@ -538,16 +538,19 @@ is off cost lookup cycles on both pipes. The limit of one write in eight
 cycles still holds, and requests beyond the queue's four entries are dropped
 and counted in ``TRAIN_DROPPED`` as usual.
 
-The other pipe shares the table, so a pipe that is off can still lower its
-forwarding. Where both pipes run the same loads, the replays of the pipe that
-is off keep rewriting the ways that the other pipe uses, and a request that
-finds its way written since its lookup writes it with confidence 0 (rule 1
-under Write). Those ways then stay below ``THRESHOLD.forward`` for much of the
-time. In the bench run ``pipe_off``, whose pipes run different loads, pipe 1
-took 1.000 loads per cycle and forwarded 0.875 per cycle while pipe 0 was off,
-with 87.5% of lookups not blocked. With the same loads on both pipes the
-reference model (not a bench run) gave 0.753 forwarded loads per cycle on pipe
-1, and 0.812 still 2,048 cycles after pipe 0 was turned on again.
+The other pipe shares the table, so a pipe that is off can also lower its
+forwarding. When both pipes make a request for the same entry in one cycle,
+the second request finds the way just written and writes it with confidence
+0 (rule 1 under Write). A pipe that is off replays every load whose bytes a
+store writes, so where both pipes run the same loads in the same cycles, such
+pairs recur and the shared ways stay at confidence 0. With
+``THRESHOLD.forward`` above 0 the other pipe then forwards fewer of those
+loads, and this lasts as long as the pipes keep running the same loads, also
+after the pipe is turned on again, since the rule is release 1.0's. Clearing
+``CONTROL.train`` while a pipe is off avoids it. In the bench run
+``pipe_off``, whose pipes run different loads, pipe 1 took 1.000 loads per
+cycle and forwarded 0.875 per cycle while pipe 0 was off, with 87.5% of
+lookups not blocked.
 
 The counters keep their definitions and add the events of both pipes.
 ``LOADS`` and ``PROTOCOL_ERRORS`` are not affected by the bits. ``BLOCKED``
