@@ -44,9 +44,10 @@ PYTHON_EXE ?= python3
 PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 PICTURE_PNG ?= runs/placed.png
 PICTURE_MARKERS ?=
+PICTURE_MARK ?=
 picture: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(PICTURE_ODB)),place)
 	mkdir -p build/picture
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt PICTURE_MARK='$(PICTURE_MARK)' \
 	  openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log
 	$(if $(PICTURE_MARKERS),python3 scripts/route_markers.py --report $(PICTURE_MARKERS) --boxes build/picture/boxes.txt --edge 205)
 	$(PYTHON_EXE) scripts/layout_picture.py --boxes build/picture/boxes.txt --png $(PICTURE_PNG) --width 640

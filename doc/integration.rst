@@ -198,9 +198,13 @@ Scan
 
 Shift runs both clocks at 100 MHz. Every flop inverts, because ASAP7 scan
 flops have only an inverting output, so a chain's output is the inverse of its
-input when the chain has an odd number of flops. Chains 0 to 15 hold 369 or
-370 flops each and chain 16 holds 122 (6,038 in all). The order of each chain
-comes with the scan-inserted netlist (``3_3_scan_chains.tsv`` of the flow).
+input when the chain has an odd number of flops. In release 1.0 chains 0 to
+15 hold 369 or 370 flops each and chain 16 holds 122 (6,038 in all). Release
+1.1 (ECO 1) puts its two new CONTROL flops into chain 8 right after CONTROL
+bit 0, so chain 8 holds 371 flops (6,040 in all) and keeps its polarity. The
+order of each chain comes with the scan-inserted netlist, in
+``3_3_scan_chains.tsv`` of the flow for release 1.0 and ``eco1_scan_chains.tsv``
+of the ECO for release 1.1.
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge
