@@ -353,6 +353,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 924 "ECO: $unrouted nets without wires before the detailed route."
 
+# A port's net that the router takes up as a neighbour can come back without
+# its pin: in the first route of this patch, core_clk lost its wire to the M5
+# pin with no marker. Without a guide the router never takes a net up, so the
+# untouched port nets lose theirs.
+set held 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $::touched [$net getName]] && [llength [$net getBTerms]]} {
+    $net clearGuides
+    incr held
+  }
+}
+utl::info FLW 927 "ECO: $held port nets held as routed."
+
 set_thread_count $::env(ECO_ROUTE_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1 -drc_report_iter_step 5
