@@ -319,14 +319,17 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-The views are built from the routed database of ``pass_5`` by ``make
-views``, the timing views from the sign-off run's parasitics, one corner to a
-session and without a driving cell on the clock port. The LEF, the Liberty
-files, the pin order and the SDC of each mode are committed in ``handoff/``,
-and every sign-off run rebuilds them and compares. The database is signed off
-(release 1.0, commit ``707e221``, runs ``pass_5`` and ``pass_5_release``;
-see the README). The SS and FF parasitics are the
-same file, because the kit has one set of RC rules for both corners.
+The views of release 1.1 are built from ECO 1's routed database (run
+``eco1_1``) by ``make eco1-views`` and committed in ``handoff/eco1/``; those
+of release 1.0 are built from the routed database of ``pass_5`` (rebuilt
+identically in ``pass_6``) by ``make views`` and stay in ``handoff/``. The
+timing views come from the sign-off run's parasitics, one corner to a session
+and without a driving cell on the clock port. Every sign-off run rebuilds its
+release's LEF, Liberty files, pin order and SDC of each mode and compares them
+with the committed ones. ECO 1 keeps every port, pin shape, pin order and the
+outline, so release 1.1's LEF and pin order are release 1.0's, and only its
+Liberty differs. The SS and FF parasitics are the same file, because the kit
+has one set of RC rules for both corners.
 
 .. list-table::
    :header-rows: 1
