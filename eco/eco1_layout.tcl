@@ -357,18 +357,30 @@ utl::info FLW 924 "ECO: $unrouted nets without wires before the detailed route."
 # its pin: in the first route of this patch, core_clk lost its wire to the M5
 # pin with no marker. Without a guide the router never takes a net up, so the
 # untouched port nets lose theirs.
+# The router reads the tapered pin wires of a net with a non-default rule at
+# the rule's spacing. It then marks the clock ports' root buffer pins against
+# VSS, where release 1.0 is clean, and with the nets held it cannot clear
+# them, so the held nets route under the default rule and get theirs back.
 set held 0
+set ruled {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $::touched [$net getName]] && [llength [$net getBTerms]]} {
     $net clearGuides
     incr held
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ruled $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
   }
 }
-utl::info FLW 927 "ECO: $held port nets held as routed."
+utl::info FLW 927 "ECO: $held port nets held as routed, [expr {[llength $ruled] / 2}] of them with a rule."
 
 set_thread_count $::env(ECO_ROUTE_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1 -drc_report_iter_step 5
+  -verbose 1 -drc_report_iter_step 5 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

@@ -27,7 +27,10 @@ ORFS_ECO1 = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco1,$(ORFS))
 ECO1_RTL = $(PROJECT_DIR)/$(ECO1_SRC)/rtl/stlf_pkg.sv \
   $(filter-out %/stlf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/$(ECO1_SRC)/rtl/*.sv)))
 ECO1_SYNTH_KEY := $(call text_key,$(ECO1_SOURCE_KEY) $(SYNTH_KEY))
-ECO1_LAYOUT_KEY := $(call content_key,$(PROJECT_DIR)/eco/eco1_layout.tcl,$(FINISH_KEY))
+# The patch's route converged in five iterations; the bound keeps a stuck
+# marker from running the router's stock 64.
+ECO1_ROUTE_ITERATIONS := 16
+ECO1_LAYOUT_KEY := $(call content_key,$(PROJECT_DIR)/eco/eco1_layout.tcl,$(FINISH_KEY) $(ECO1_ROUTE_ITERATIONS))
 ECO1_REPAIR_KEY := $(call text_key,$(ECO1_LAYOUT_KEY) $(ECO_KEY))
 ECO1_FINISH_KEY := $(call text_key,$(ECO1_REPAIR_KEY) $(FINISH_KEY))
 
@@ -51,7 +54,8 @@ $(ECO1_STAMPS)/layout-$(ECO1_LAYOUT_KEY): $(STAMPS)/finish-$(FINISH_KEY)
 	@mkdir -p $(ECO1_STAMPS) && rm -f $(ECO1_STAMPS)/layout-*
 	$(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1_layout \
 	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
-	  ECO_START_CHAINS=$(FLOW_RESULTS)/3_3_scan_chains.tsv ECO_ROUTE_CORES=$(ROUTE_CORES)
+	  ECO_START_CHAINS=$(FLOW_RESULTS)/3_3_scan_chains.tsv ECO_ROUTE_CORES=$(ROUTE_CORES) \
+	  ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
 	touch $@
 
 # the flow's routed repair, by threshold-voltage swaps, on the patched database
