@@ -96,25 +96,33 @@ Why the first routed repair rerouted every net
 -----------------------------------------------
 
 The routed repair of ``pass_3`` inserted 34 buffers and its first route pass
-reached 942,472 markers. Its script (``flow/scripts/eco.tcl`` before commit
-``7c4c124``) was run again on the routed database of ``pass_6`` up to the
-first iteration of the detailed route. Its global route left only the 56
-changed nets without wires, so the router was not asked to route the others:
+reached 942,472 markers; its log was not kept. Its script
+(``flow/scripts/eco.tcl`` before commit ``7c4c124``) was run again on the
+routed database of ``pass_6`` up to the first iteration of the detailed route
+(2 threads), once as it was and once with its opening extraction
+(``extract_parasitics`` and ``read_spef``) replaced by the placement estimate.
+In both, the global route left only the changed nets without wires (56 and
+33), so the router was asked to route those alone:
 
 .. code-block:: text
 
-   [INFO RSZ-0046] Found 20 endpoints with hold violations.
+   as it was, extraction first:
    [INFO FLW-0924] CAUSE: 56 nets without wires before the detailed route.
        Completing 20% with 0 violations.
        Completing 30% with 955479 violations.
 
-The markers appear at once between 20% and 30% of the first iteration, not
-gradually, which points at the wires that the router read rather than at the
-nets it routed. That script extracted parasitics (``extract_parasitics``) in
-the same session before it edited and routed, and extraction rewrites the
-database's wires in memory, which is also why the routed repair's swaps are
-now applied to the database as the router wrote it. The ECO's layout stage
-extracts nothing before its route.
+   the same without the extraction:
+   [INFO FLW-0924] CAUSE: 33 nets without wires before the detailed route.
+       Completing 20% with 0 violations.
+       Completing 30% with 60 violations.
+
+Both runs were stopped there. The cause is the extraction in the same
+session before the route: extraction rewrites the database's wires in memory
+(it also drops the router's patches, which is why the routed repair's swaps
+are applied to the database as the router wrote it), and the router then
+reads wires that no longer match what it wrote. The ECO's layout stage
+extracts nothing before its route, and its global route does not remove
+wires on congestion (``-allow_congestion``).
 
 The open clock port
 -------------------
