@@ -42,7 +42,8 @@ way:
    [INFO FLW-0924] ECO: 48 nets without wires before the detailed route.
 
 Of the 26 cells, 20 sit within 2 um of CONTROL bit 0 and three beside each
-pipe's loads. Every other cell was locked during the detailed placement, and
+pipe's loads (``runs/routed_eco1_1.png``, drawn by ``make picture`` with
+``PICTURE_MARK`` on the new cells). Every other cell was locked during the detailed placement, and
 the fillers were taken out before it and put back after the route.
 
 Route

@@ -1,5 +1,5 @@
 ECO 1, run 2: port nets held, four markers that the router could not clear
-=========================================================================
+==========================================================================
 
 The layout stage of ``eco1_1`` again on release 1.0's final database, now with
 every untouched port net (1,183) stripped of its route guides before the

@@ -218,6 +218,61 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,411.2
      - ``pass_5.rst``
+   * - ``pass_6``
+     - ``f5a0824`` (release 1.0's flow inputs), ``make finish`` from an empty build folder, then ``signoff run --record``
+     - sign-off, both modes: SIGNOFF PASS; own checks passed
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 7,411.2
+     - ``pass_6.rst``
+   * - ``pass_6_release``
+     - ``f5a0824``, ``signoff run --release`` on the build of ``pass_6``
+     - sign-off with the release bars: SIGNOFF PASS, record 19 of 19
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 7,411.2
+     - ``pass_6.rst``
+   * - ``eco1_cause``
+     - ``7c4c124``'s parent (routed repair with buffers), on ``pass_6``'s routed database, with and without its extraction
+     - first detailed-route iteration, stopped at 30%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 955,479 with extraction, 60 without
+     - -
+     - ``eco1_1.rst``
+   * - ``eco1_1``
+     - ``f8c43d1``, ECO 1 on ``pass_6``'s final database
+     - sign-off parasitics: FAIL (``core_clk`` open at its pin)
+     - 58,952 placed
+     - +17.0 (flow's extraction)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 after 5 iterations
+     - -
+     - ``eco1_1.rst``
+   * - ``eco1_2``
+     - ``172b76a``, port nets held
+     - detailed route, iteration 6, stopped (out of memory)
+     - 58,952 placed
+     - -
+     - -
+     - -
+     - 0
+     - 4 (clock port pins)
+     - -
+     - ``eco1_2.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

@@ -9,29 +9,73 @@ ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
 `fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
 way).
 
+Release 1.1 adds ECO 1, a late change of function made on release 1.0's
+routed layout: CONTROL bits 3:2 (`pipe_off`) turn off the forwarding of one
+load pipe while the predictor keeps training from both (*Interface and
+behaviour*, section Pipe off).
+
 ![Routed layout of pass 4 and release 1.0](runs/routed_pass_4.png)
 
 *Routed layout of run `pass_4` (`make picture` on its final database, whose
 DEF is the same file as that of `pass_5`, release 1.0): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
-design's average density.*
+design's average density. ECO 1's patch on it is drawn in
+`runs/routed_eco1_1.png`.*
 
 ## Status
 
 **Release 1.0, commit `707e221`: SIGNOFF PASS with the release bars.**
 `make signoff` on a fresh clone of `707e221` whose `build` was an empty
 folder (run `pass_5`, `runs/pass_5.rst`) built everything from the committed
-files, from synthesis to the GDS in 3 hours 36 minutes, then the sign-off
-parasitics and the views, and its sign-off run gave `SIGNOFF PASS
-milarite_stlf: 31 passed; not applicable: frozen, antenna, levels`; the
-project's own checks inside it (scan shift, scan-enable tree, four-state
-run, clock report, withdrawn shapes, SLVT share, floorplan) passed on the
-same database. `signoff run --release` on the same checkout and build (run
-`pass_5_release`) passed too. `signoff/pending` is empty. Every check of the
-sign-off command passed in both modes at SS, TT and FF.
+files and gave `SIGNOFF PASS milarite_stlf: 31 passed; not applicable:
+frozen, antenna, levels`, and the project's own checks passed; `signoff run
+--release` on it passed too (`pass_5_release`). Release 1.0's database was
+rebuilt from an empty build folder again as ECO 1's start (run `pass_6`,
+`runs/pass_6.rst`), with the same route and repair. Its sign-off run with
+`--record` renewed `runs/signoff.csv` (until then the figures of
+`pass_3_signoff_2`) and passed, the project's own checks passed, and
+`signoff run --release` on it gave `SIGNOFF PASS milarite_stlf: 31 passed`
+with the record check at 19 of 19 (`pass_6_release`).
 
-The figures below are those of `pass_5`. Its final netlist and DEF are byte
+**Release 1.1 (ECO 1): not signed off yet.** ECO 1 adds CONTROL bits 3:2
+(`pipe_off`). Its RTL, bench, model and vector changes are `eco/eco1.patch`,
+which `make eco1-source` applies to a copy; release 1.0's RTL, flow scripts
+and sign-off configuration are unchanged. The layout change is a scripted
+stage on release 1.0's final database (`eco/eco1_layout.tcl`, `make
+eco1-layout`, then the flow's routed repair and finish on the result): a hand
+patch of 26 cells (two scan flops on CONTROL bit 0's clock leaf and chain,
+their decode from register outputs, and a per-pipe enable at each load of
+bit 0), placed with every other cell locked and routed incrementally. Its
+sign-off configuration is `signoff/milarite_stlf_eco1.toml`, with the same
+locked limits, a `[frozen]` table on release 1.0's final database, ten planted
+faults and goals on cells added and nets rerouted. What stands:
+
+- The patched sources pass lock, design, bench (12 runs, 16 items),
+  coverage (100% of lines and branches), mutants (29 of 30, 20 of 20) and
+  the ten planted faults, and CI runs them.
+- Run `eco1_1` (`runs/eco1_1.rst`) routed the patch clean in five iterations
+  (284, 170, 158, 12, 0 markers, 41 minutes on 12 threads), needed no routed
+  repair (setup +17.0 ps at SS, hold +5.3 ps at FF on the flow's
+  extraction), and frozen passed with 26 cells added, none moved or removed
+  and 230 nets rerouted. Its sign-off run failed the parasitics check:
+  the router had taken `core_clk` up as a neighbour and routed it again
+  without its port pin.
+- Run `eco1_2` (`runs/eco1_2.rst`) held the untouched port nets; the router
+  then kept four markers on the clock ports' tapered pin wires, which are
+  release 1.0's clean wires, and the run was stopped by the out-of-memory
+  killer. The layout stage now routes the held port nets without their
+  non-default rule and bounds the router at 16 iterations (run `eco1_3`).
+- The cause of the 942,472 markers of `pass_3`'s routed repair was found
+  (`runs/eco1_1.rst`): an extraction in the same session before the route.
+
+Open for release 1.1: a clean database from the layout stage, then its
+sign-off run with `--record`, the project's own checks on it (`make
+signoff-checks-eco1`), `signoff run --release`, the hand-off views of
+`handoff/eco1/` built from it, and one `make signoff` from an empty build
+folder that builds and signs off both configurations.
+
+The table gives release 1.0's figures, those of `pass_5`. Its final netlist and DEF are byte
 for byte those of `pass_4` (commit `349c3f2`, the same flow inputs), and 97
 of the sign-off run's 98 figures equal those of `pass_4` (the other is the
 RTL simulation's time). The flow stages are keyed by content and run at
@@ -52,8 +96,8 @@ threads, and the routed repair (`make eco`) swapped the threshold voltage of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load PC to forwarded data | 4 cycles at most | 4 cycles, cycle-exact | bench, all fourteen runs |
-| Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, all fourteen runs |
+| Load PC to forwarded data | 4 cycles at most | 4 cycles, cycle-exact | bench, every run |
+| Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact | bench, every run |
 | Lookups with a prediction | at least 87.5% | 87.5% | bench `workload` |
 | Loads accepted per cycle | 2.0 | 2.0 | bench `workload` |
 | Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps | +17.5 ps (func at SS), +557.8 ps (shift at SS) | `pass_5` |
@@ -79,8 +123,8 @@ The sign-off figures come from the sign-off run inside `make signoff` of
 and gate-level runs, equivalence, RTL match, crossings, structure, placement,
 macros, grid, parasitics, corners, constraints, exceptions and goals;
 `pass_5_release` judged the same database with the release bars.
-`runs/signoff.csv` holds the figures of `pass_3_signoff_2`, which the runs of
-`pass_4` and `pass_5` matched within 2%. CI on a clean clone with an empty
+`runs/signoff.csv` holds the figures of `pass_6` since its recording run.
+CI on a clean clone with an empty
 HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds, at
 `a58ddf1` in 19 minutes 36 seconds and at `dd9df67` (the records of release
 1.0) in 19 minutes 6 seconds.
@@ -92,9 +136,11 @@ Open items and known weaknesses (none of them fails a check):
   their registers (`trial_8`) halved the lead but gave the enable net the
   distance back, so the single gate stays, and its enable budget is stated
   in *Specification*, section Clock-gate enables.
-- An incremental detailed route after inserting buffers rerouted every net of
-  this block (942,472 markers in its first pass), so routed repairs are
-  limited to threshold-voltage swaps, and hold at FF is held by 5.2 ps.
+- Release 1.0's routed repair only swaps threshold voltages, and hold at FF
+  is held by 5.2 ps. Its first version's incremental route, after inserting
+  buffers, rerouted every net (942,472 markers in its first pass) because it
+  extracted parasitics in the same session before routing; ECO 1's route
+  showed that a route without that extraction keeps every other wire.
 - Setup at SS is held by 17.5 ps in `pass_4` and `pass_5` (39.0 ps in
   `pass_3`).
 - In `func.sdc` the 1,176 ps limit between the clocks overrides the
@@ -103,9 +149,19 @@ Open items and known weaknesses (none of them fails a check):
   `core_clk` rule, which is looser than what the flow checks. The scan-shift
   testbench has no delays, so its hold side catches only a change on an edge.
 - The core side's wait for the ring request to fall after a reset (part of
-  R3's fix) is reached by no bench run, because the initialization sweep
-  holds core-ready low for longer. R3's and R13's planted faults give the
-  same first mismatch.
+  R3's fix) is reached by no run of release 1.0's bench, because the ring
+  side drops an open request long before the initialization sweep ends at
+  the specified 100 MHz ring clock. ECO 1's bench run `core_wait` reaches it
+  with the ring clock at 5 MHz, and R3's planted fault fails there on its own
+  first mismatch (finding E3 in *Design review*).
+- With ECO 1, where both pipes run the same loads, a pipe that is off keeps
+  the shared ways at confidence 0 through training rule 1, and the other
+  pipe forwards fewer of those loads until they stop sharing them (finding
+  E1, seen in the reference model only; *Interface and behaviour*, section
+  Pipe off).
+- The router, reading a routed database in a new session, judges the tapered
+  pin wires of a net with a non-default rule at the rule's spacing, so ECO
+  routes hold the port nets and route them without the rule (`eco1_2`).
 - One set of RC rules serves the slow and the fast corner in this kit, so the
   SS and FF parasitics are the same file. Figures through the SRAMs rest on
   their typical-only view and are estimates.
@@ -125,7 +181,7 @@ Python 3. `make model` also needs rumur from Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for ECO 1's patched sources |
 | `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow, each stage saved under `build/flow` |
@@ -136,6 +192,10 @@ Python 3. `make model` also needs rumur from Debian's packages.
 | `make views`, `make handoff`, `make signoff` | Hand-off views and their committed copies; the whole sign-off from a clean checkout (hours, outside CI) |
 | `make signoff-checks` | The project's own checks on the final database, which `make signoff` runs after the command whatever its verdict |
 | `make scan-enable-report`, `make macro-places` | The scan-enable tree against its multicycle; placed macros for the bank map |
+| `make eco1-source`, `make eco1-synth` | ECO 1's patched sources in `build/eco1/src`; their synthesis with the frozen settings, the ECO's reference for equivalence |
+| `make eco1-layout`, `make eco1-repair`, `make eco1-finish` | ECO 1's patch on release 1.0's final database, the routed repair, fill, final report and GDS |
+| `make eco1-views`, `make eco1-handoff`, `make signoff-checks-eco1` | Release 1.1's views and their committed copies in `handoff/eco1/`; the project's own checks on ECO 1's database |
+| `make worst-paths` | The five worst setup paths at SS and hold paths at FF of each mode, from a routed database and the sign-off parasitics |
 | `bash .ci/run` | Everything that CI runs |
 
 Stages are keyed by the content of their inputs, so a fresh checkout rebuilds
@@ -154,5 +214,6 @@ only what changed.
 | `doc/` | Specification, interface, bank map, review, integration notes, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must reject |
-| `handoff/` | Committed hand-off views, generated by `make views` |
-| `tests/faults/` | Planted faults of the high review findings, which the sign-off fault check must catch |
+| `handoff/` | Committed hand-off views of release 1.0, generated by `make views`; `eco1/` for release 1.1 |
+| `tests/faults/` | Planted faults of the high review findings, which the sign-off fault check must catch; `eco1/` holds those of the ECO configuration |
+| `eco/` | ECO 1: the patch of the RTL, bench, model and vectors, its design file, and the layout patch script |
