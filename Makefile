@@ -104,11 +104,10 @@ HANDOFF := milarite_stlf.lef milarite_stlf_ss.lib milarite_stlf_ff.lib milarite_
 handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF)) handoff/
 
-# the whole sign-off from a clean checkout: the flow to GDS, the sign-off
-# parasitics and the views built from them, the command, and the project's own
-# checks, which run whatever the verdict; the target fails if either fails
-# release 1.0 and ECO 1 from the same build: parasitics and views of each, then
-# the two sign-off runs side by side, each followed by its own checks
+# the whole sign-off from a clean checkout, of release 1.0 and of ECO 1 on it:
+# the flow to GDS, the sign-off parasitics and the views built from them, then
+# the two sign-off runs side by side, each followed by the project's own
+# checks, which run whatever the verdict; the target fails if any of them fails
 signoff: finish eco1-finish
 	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/parasitics
 	signoff run $(ECO1_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1-parasitics
