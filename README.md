@@ -127,7 +127,9 @@ macros, grid, parasitics, corners, constraints, exceptions and goals;
 CI on a clean clone with an empty
 HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds, at
 `a58ddf1` in 19 minutes 36 seconds and at `dd9df67` (the records of release
-1.0) in 19 minutes 6 seconds.
+1.0) in 19 minutes 6 seconds. With ECO 1's function checks in `make test`, it
+passed all six steps at `e085053` in 21 minutes 34 seconds, at low priority
+beside a detailed route.
 
 Open items and known weaknesses (none of them fails a check):
 
