@@ -1,0 +1,58 @@
+ECO 1, run 3: port nets held and routed without their rule
+==========================================================
+
+The layout stage of ``eco1_2`` again on release 1.0's final database (commit
+``76d620b``): the 1,183 untouched port nets held without guides, the two of
+them with a non-default rule (``core_clk``, ``ring_clk``) routed without it
+and given it back after the route, and the router bounded at 16 iterations.
+The patch, its placement and the global route were those of ``eco1_1``.
+
+.. code-block:: text
+
+   [INFO FLW-0923] ECO: 26 cells added, 48 nets touched, 22 wires removed.
+   [INFO GRT-0009] rerouting 48 nets.
+   [INFO FLW-0924] ECO: 48 nets without wires before the detailed route.
+   [INFO FLW-0927] ECO: 1183 port nets held as routed, 2 of them with a rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers after it
+     - Time
+   * - 0
+     - 280
+     - 10 min 52 s
+   * - 1
+     - 157
+     - 10 min 53 s
+   * - 2
+     - 161
+     - 6 min 1 s
+   * - 3
+     - 21
+     - 6 min 46 s
+   * - 4
+     - 2
+     - 2 min 35 s
+   * - 5
+     - 2
+     - 1 min 6 s
+   * - 6
+     - 0
+     - 2 min 47 s
+
+The router took 41 minutes on 12 threads (peak 25.9 GB) and the stage 44
+minutes. No marker fell on the clock ports this time. The two markers of
+iterations 4 and 5 lay between a signal net and the slot clock trunk
+``clknet_0_u_fwd_buf.g_slot[1].slot_clk`` on M2, and the stubborn-tiles
+iteration cleared them by moving the signal net. The total wire length is
+491,803 um (491,195 in release 1.0), and the antenna check found nothing.
+
+The flow's routed repair found nothing to swap on the ECO's own extraction:
+
+.. code-block:: text
+
+   ECO before WC max worst slack 17.1, tns 0.0
+   ECO before BC min worst slack 5.3, tns 0.0
+   [INFO FLW-0910] ECO: 0 cells changed threshold voltage: 0 swaps by the rules above, 0 cells by repair_timing.
