@@ -65,7 +65,11 @@ faults and goals on cells added and nets rerouted. What stands:
   then kept four markers on the clock ports' tapered pin wires, which are
   release 1.0's clean wires, and the run was stopped by the out-of-memory
   killer. The layout stage now routes the held port nets without their
-  non-default rule and bounds the router at 16 iterations (run `eco1_3`).
+  non-default rule and bounds the router at 16 iterations. Run `eco1_3`
+  (`runs/eco1_3.rst`) routed clean so in seven iterations (280 to 0 markers,
+  41 minutes) with no marker on the clock ports, and the routed repair
+  needed nothing (setup +17.1 ps at SS, hold +5.3 ps at FF on the flow's
+  extraction).
 - The cause of the 942,472 markers of `pass_3`'s routed repair was found
   (`runs/eco1_1.rst`): an extraction in the same session before the route.
 
