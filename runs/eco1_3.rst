@@ -56,3 +56,15 @@ The flow's routed repair found nothing to swap on the ECO's own extraction:
    ECO before WC max worst slack 17.1, tns 0.0
    ECO before BC min worst slack 5.3, tns 0.0
    [INFO FLW-0910] ECO: 0 cells changed threshold voltage: 0 swaps by the rules above, 0 cells by repair_timing.
+
+The sign-off command's frozen check on the final database (``--only
+frozen,goals``) passed every kept item, with the two new flops on CONTROL bit
+0's clock leaf as the only allowed change, and the ECO's goals held:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 122 s
+           note: clock_tree: frozen.except allows 2 changes
+           pass cells_added: 26 (at most 40)
+           pass cells_moved: 0 (at most 0)
+   figures: cells_added=26 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=238
