@@ -364,8 +364,11 @@ Open items
 
 The sign-off pending list is empty: ``make signoff`` from an empty build
 folder on the release commit ``707e221`` (run ``pass_5``) and the release run
-on its result (``pass_5_release``) passed every check. These items stay open
-at the database of release 1.0, and none of them fails a check:
+on its result (``pass_5_release``, again ``pass_6_release``) passed every
+check, and so did ECO 1's sign-off run on its database (``eco1_3``). For
+release 1.1 the one ``make signoff`` from an empty build folder that builds
+and judges both releases is still to run. These items stay open at the
+databases of both releases, and none of them fails a check:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.

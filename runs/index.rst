@@ -274,15 +274,15 @@ otherwise. A dash means that the stage was not reached.
      - -
      - ``eco1_2.rst``
    * - ``eco1_3``
-     - ``76d620b``, port nets held and routed without their rule
-     - GDS; sign-off runs open (see the record)
+     - ``76d620b``, port nets held and routed without their rule, then ``signoff run --record``
+     - sign-off, both modes: SIGNOFF PASS; own checks passed
      - 58,952 placed
      - +17.1 (flow's extraction)
      - 0
      - +5.3 at FF
      - 0
      - 0 after 7 iterations
-     - -
+     - 7,414.1
      - ``eco1_3.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50

@@ -38,46 +38,57 @@ rebuilt from an empty build folder again as ECO 1's start (run `pass_6`,
 `signoff run --release` on it gave `SIGNOFF PASS milarite_stlf: 31 passed`
 with the record check at 19 of 19 (`pass_6_release`).
 
-**Release 1.1 (ECO 1): not signed off yet.** ECO 1 adds CONTROL bits 3:2
-(`pipe_off`). Its RTL, bench, model and vector changes are `eco/eco1.patch`,
-which `make eco1-source` applies to a copy; release 1.0's RTL, flow scripts
-and sign-off configuration are unchanged. The layout change is a scripted
-stage on release 1.0's final database (`eco/eco1_layout.tcl`, `make
-eco1-layout`, then the flow's routed repair and finish on the result): a hand
-patch of 26 cells (two scan flops on CONTROL bit 0's clock leaf and chain,
-their decode from register outputs, and a per-pipe enable at each load of
-bit 0), placed with every other cell locked and routed incrementally. Its
-sign-off configuration is `signoff/milarite_stlf_eco1.toml`, with the same
-locked limits, a `[frozen]` table on release 1.0's final database, ten planted
-faults and goals on cells added and nets rerouted. What stands:
+**Release 1.1 (ECO 1), run `eco1_3`: SIGNOFF PASS.** ECO 1 adds CONTROL
+bits 3:2 (`pipe_off`). Its RTL, bench, model and vector changes are
+`eco/eco1.patch`, which `make eco1-source` applies to a copy; release 1.0's
+RTL, flow scripts and sign-off configuration are unchanged. The layout change
+is a scripted stage on release 1.0's final database (`eco/eco1_layout.tcl`,
+`make eco1-layout`, then the flow's routed repair and finish on the result):
+a hand patch of 26 cells (two scan flops on CONTROL bit 0's clock leaf and
+chain, their decode from register outputs, and a per-pipe enable at each load
+of bit 0), placed with every other cell locked and routed incrementally with
+the untouched port nets held. Its sign-off configuration is
+`signoff/milarite_stlf_eco1.toml`, with the same locked limits, a `[frozen]`
+table on release 1.0's final database, ten planted faults and goals on cells
+added, moved and removed and on nets rerouted. On the database of run
+`eco1_3` (`runs/eco1_3.rst`, built on `pass_6` with the stages of commit
+`76d620b`) the recording sign-off run gave `SIGNOFF PASS milarite_stlf_eco1:
+31 passed; not applicable: antenna, levels, record`, with frozen passing (26
+cells added, none moved or removed, 238 nets rerouted), and the project's own
+checks (`make signoff-checks-eco1`) passed. The hand-off set of release 1.1 is
+`handoff/eco1/`, whose LEF and pin order equal release 1.0's.
 
-- The patched sources pass lock, design, bench (12 runs, 16 items),
-  coverage (100% of lines and branches), mutants (29 of 30, 20 of 20) and
-  the ten planted faults, and CI runs them.
+| Figure | Release 1.0 (`pass_6`) | Release 1.1 (`eco1_3`) |
+|---|---|---|
+| Setup at SS, TT and FF, both modes, extracted, 5% OCV | +17.5 ps | +17.1 ps |
+| Hold at SS, TT and FF, both modes | +5.2 ps | +5.3 ps |
+| Clock latency, skew, port skew (SS) | 300.0, 38.8, 22.6 ps | 300.5, 38.8, 22.5 ps |
+| Clock-pin slew at TT | 29.0 ps | 29.0 ps |
+| Power at TT, `workload` run | 42.66 mW | 42.66 mW |
+| Static IR drop | 0.71% | 0.71% |
+| Cell area, wire length | 7,411.2 um², 491,195 um | 7,414.1 um², 491,804 um |
+| Bench, coverage, mutants, planted faults | 14 items, 100%/100%, 29/30 and 20/20, 8 of 8 | 16 items, 100%/100%, 29/30 and 20/20, 10 of 10 |
+
+How the ECO got there:
+
 - Run `eco1_1` (`runs/eco1_1.rst`) routed the patch clean in five iterations
-  (284, 170, 158, 12, 0 markers, 41 minutes on 12 threads), needed no routed
-  repair (setup +17.0 ps at SS, hold +5.3 ps at FF on the flow's
-  extraction), and frozen passed with 26 cells added, none moved or removed
-  and 230 nets rerouted. Its sign-off run failed the parasitics check:
-  the router had taken `core_clk` up as a neighbour and routed it again
-  without its port pin.
+  and needed no routed repair, but its sign-off parasitics check found
+  `core_clk` open: the router had taken it up as a neighbour and routed it
+  again without its port pin, with no marker.
 - Run `eco1_2` (`runs/eco1_2.rst`) held the untouched port nets; the router
   then kept four markers on the clock ports' tapered pin wires, which are
   release 1.0's clean wires, and the run was stopped by the out-of-memory
-  killer. The layout stage now routes the held port nets without their
-  non-default rule and bounds the router at 16 iterations. Run `eco1_3`
-  (`runs/eco1_3.rst`) routed clean so in seven iterations (280 to 0 markers,
-  41 minutes) with no marker on the clock ports, and the routed repair
-  needed nothing (setup +17.1 ps at SS, hold +5.3 ps at FF on the flow's
-  extraction).
+  killer. The layout stage now also routes the held port nets without their
+  non-default rule and bounds the router at 16 iterations.
+- Run `eco1_3` routed clean in seven iterations (280 to 0 markers, 41
+  minutes on 12 threads), and the routed repair needed nothing.
 - The cause of the 942,472 markers of `pass_3`'s routed repair was found
   (`runs/eco1_1.rst`): an extraction in the same session before the route.
 
-Open for release 1.1: a clean database from the layout stage, then its
-sign-off run with `--record`, the project's own checks on it (`make
-signoff-checks-eco1`), `signoff run --release`, the hand-off views of
-`handoff/eco1/` built from it, and one `make signoff` from an empty build
-folder that builds and signs off both configurations.
+Open for release 1.1: `signoff run --release` on `eco1_3` (see the run
+record), and one `make signoff` from an empty build folder on the final
+commit, which builds and signs off both configurations in one run; until it
+has run, release 1.1 is not released.
 
 The table gives release 1.0's figures, those of `pass_5`. Its final netlist and DEF are byte
 for byte those of `pass_4` (commit `349c3f2`, the same flow inputs), and 97
