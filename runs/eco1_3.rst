@@ -127,6 +127,15 @@ sign-off parasitics, wrote the rows of ``milarite_stlf_eco1`` in
      - -
      - 26, 0, 0; 238
 
+``signoff run signoff/milarite_stlf_eco1.toml --release -j 12 --out
+build/signoff-release-eco1`` on the same database, after the recording run:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 146 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS milarite_stlf_eco1: 32 passed; not applicable: antenna, levels
+
 The project's own checks (``make signoff-checks-eco1``) passed on the ECO's
 netlist and database: the scan shift through all 17 chains (chain 8 with 371
 flops) with no mismatch in 2,304 bits of any chain and no scan-enable

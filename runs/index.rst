@@ -284,6 +284,17 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 7 iterations
      - 7,414.1
      - ``eco1_3.rst``
+   * - ``eco1_3_release``
+     - ``cf8aff3``, ``signoff run --release`` on the build of ``eco1_3``
+     - sign-off with the release bars: SIGNOFF PASS, record 22 of 22
+     - 58,952 placed
+     - +17.1 (extracted)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0
+     - 7,414.1
+     - ``eco1_3.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

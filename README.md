@@ -85,10 +85,12 @@ How the ECO got there:
 - The cause of the 942,472 markers of `pass_3`'s routed repair was found
   (`runs/eco1_1.rst`): an extraction in the same session before the route.
 
-Open for release 1.1: `signoff run --release` on `eco1_3` (see the run
-record), and one `make signoff` from an empty build folder on the final
-commit, which builds and signs off both configurations in one run; until it
-has run, release 1.1 is not released.
+`signoff run --release` on the same database then gave `SIGNOFF PASS
+milarite_stlf_eco1: 32 passed; not applicable: antenna, levels`, with the
+record check at 22 of 22 (`eco1_3_release`). Open for release 1.1: one `make
+signoff` from an empty build folder on the final commit, which builds and
+signs off both configurations in one run; until it has run, release 1.1 is not
+released.
 
 The table gives release 1.0's figures, those of `pass_5`. Its final netlist and DEF are byte
 for byte those of `pass_4` (commit `349c3f2`, the same flow inputs), and 97
