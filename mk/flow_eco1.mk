@@ -27,8 +27,8 @@ ORFS_ECO1 = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco1,$(ORFS))
 ECO1_RTL = $(PROJECT_DIR)/$(ECO1_SRC)/rtl/stlf_pkg.sv \
   $(filter-out %/stlf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/$(ECO1_SRC)/rtl/*.sv)))
 ECO1_SYNTH_KEY := $(call text_key,$(ECO1_SOURCE_KEY) $(SYNTH_KEY))
-# The patch's route converged in five iterations; the bound keeps a stuck
-# marker from running the router's stock 64.
+# The patch's route converged in five to seven iterations (runs eco1_1 and
+# eco1_3); the bound keeps a stuck marker from running the router's stock 64.
 ECO1_ROUTE_ITERATIONS := 16
 ECO1_LAYOUT_KEY := $(call content_key,$(PROJECT_DIR)/eco/eco1_layout.tcl,$(FINISH_KEY) $(ECO1_ROUTE_ITERATIONS))
 ECO1_REPAIR_KEY := $(call text_key,$(ECO1_LAYOUT_KEY) $(ECO_KEY))
