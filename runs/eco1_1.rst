@@ -41,7 +41,7 @@ way:
    [INFO GRT-0009] rerouting 48 nets.
    [INFO FLW-0924] ECO: 48 nets without wires before the detailed route.
 
-Of the 26 cells, 20 sit within 2 um of CONTROL bit 0 and three beside each
+Of the 26 cells, 20 sit within 3 um of CONTROL bit 0 and three beside each
 pipe's loads (``runs/routed_eco1_1.png``, drawn by ``make picture`` with
 ``PICTURE_MARK`` on the new cells). Every other cell was locked during the detailed placement, and
 the fillers were taken out before it and put back after the route.
