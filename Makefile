@@ -107,8 +107,10 @@ handoff:
 # the whole sign-off from a clean checkout, of release 1.0 and of ECO 1 on it:
 # the flow to GDS, the sign-off parasitics and the views built from them, then
 # the two sign-off runs side by side, each followed by the project's own
-# checks, which run whatever the verdict; the target fails if any of them fails
-signoff: finish eco1-finish
+# checks, which run whatever the verdict; the target fails if any of them fails.
+# ECO 1's layout does not need its patched sources or their synthesis, but its
+# sign-off reads both (design files, bench, files.synth), so they are built here.
+signoff: finish eco1-synth eco1-finish
 	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/parasitics
 	signoff run $(ECO1_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1-parasitics
 	$(MAKE) views VIEWS_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/parasitics/parasitics)
