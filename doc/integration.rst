@@ -320,7 +320,7 @@ Hand-off views
 --------------
 
 The views of release 1.1 are built from ECO 1's routed database (run
-``eco1_3``) by ``make eco1-views`` and committed in ``handoff/eco1/``; those
+``eco1_3``, rebuilt identically in ``pass_7``) by ``make eco1-views`` and committed in ``handoff/eco1/``; those
 of release 1.0 are built from the routed database of ``pass_5`` (rebuilt
 identically in ``pass_6``) by ``make views`` and stay in ``handoff/``. The
 timing views come from the sign-off run's parasitics, one corner to a session
@@ -366,9 +366,12 @@ The sign-off pending list is empty: ``make signoff`` from an empty build
 folder on the release commit ``707e221`` (run ``pass_5``) and the release run
 on its result (``pass_5_release``, again ``pass_6_release``) passed every
 check, and so did ECO 1's sign-off run on its database (``eco1_3``). For
-release 1.1 the one ``make signoff`` from an empty build folder that builds
-and judges both releases is still to run. These items stay open at the
-databases of both releases, and none of them fails a check:
+release 1.1, ``make signoff`` from an empty build folder on commit
+``b26b322`` (run ``pass_7``) built and judged both releases and passed every
+check of both, with the project's own checks, and the release runs on its
+result passed on both (``pass_7_release``, ``pass_7_release_eco1``). These
+items stay open at the databases of both releases, and none of them fails a
+check:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.

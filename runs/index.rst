@@ -295,6 +295,50 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,414.1
      - ``eco1_3.rst``
+   * - ``pass_7a``
+     - ``d12abc9``, ``make signoff`` from an empty build folder
+     - ECO 1's sign-off found no patched sources or synthesis (the target did not build them); stopped
+     - 58,952 placed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``pass_7.rst``
+   * - ``pass_7``
+     - ``b26b322``, ``make signoff`` from an empty build folder: release 1.0 and ECO 1
+     - sign-off of both configurations: SIGNOFF PASS, SIGNOFF PASS; own checks passed on both
+     - 58,926 and 58,952 placed
+     - +17.5 and +17.1 (extracted)
+     - 0
+     - +5.2 and +5.3 at FF
+     - 0
+     - 0
+     - 7,411.2 and 7,414.1
+     - ``pass_7.rst``
+   * - ``pass_7_release``
+     - ``b26b322``, ``signoff run --release`` on the build of ``pass_7``, release 1.0
+     - sign-off with the release bars: SIGNOFF PASS, record 19 of 19
+     - 58,926 placed
+     - +17.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 7,411.2
+     - ``pass_7.rst``
+   * - ``pass_7_release_eco1``
+     - ``b26b322``, ``signoff run --release`` on the build of ``pass_7``, ECO 1
+     - sign-off with the release bars: SIGNOFF PASS, frozen and record 22 of 22 passed
+     - 58,952 placed
+     - +17.1 (extracted)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0
+     - 7,414.1
+     - ``pass_7.rst``
    * - ``grt2``
      - ``6e5fcf7``, M2 and M3 held back 0.60 and 0.50
      - global route

@@ -38,7 +38,24 @@ rebuilt from an empty build folder again as ECO 1's start (run `pass_6`,
 `signoff run --release` on it gave `SIGNOFF PASS milarite_stlf: 31 passed`
 with the record check at 19 of 19 (`pass_6_release`).
 
-**Release 1.1 (ECO 1), run `eco1_3`: SIGNOFF PASS.** ECO 1 adds CONTROL
+**Release 1.1 (ECO 1), commit `b26b322`, run `pass_7`: SIGNOFF PASS with the
+release bars.** One `make signoff` on a fresh clone of `b26b322` whose `build`
+was an empty folder (run `pass_7`, `runs/pass_7.rst`) rebuilt release 1.0's
+database and ECO 1 on it from the committed files, ran both sign-off
+configurations side by side and the project's own checks on both, and gave
+`SIGNOFF PASS milarite_stlf: 31 passed; not applicable: frozen, antenna,
+levels` and `SIGNOFF PASS milarite_stlf_eco1: 32 passed; not applicable:
+antenna, levels`, with frozen passing; the own checks passed on both, and the
+target exited 0 after 2 hours 19 minutes. `signoff run --release` on that
+build then passed on both (`pass_7_release`: 31 passed, record 19 of 19;
+`pass_7_release_eco1`: 32 passed, frozen, record 22 of 22). The first try of
+the same command (`pass_7a`, on `d12abc9`) built both databases but did not
+build ECO 1's patched sources and their synthesis, which the ECO's sign-off
+reads; `b26b322` adds them to the target. The final netlists and DEFs of
+`pass_7` are byte for byte those of `pass_6` and `eco1_3`, and the views built
+from them equal the committed hand-off files.
+
+ECO 1 adds CONTROL
 bits 3:2 (`pipe_off`). Its RTL, bench, model and vector changes are
 `eco/eco1.patch`, which `make eco1-source` applies to a copy; release 1.0's
 RTL, flow scripts and sign-off configuration are unchanged. The layout change
@@ -58,7 +75,7 @@ cells added, none moved or removed, 238 nets rerouted), and the project's own
 checks (`make signoff-checks-eco1`) passed. The hand-off set of release 1.1 is
 `handoff/eco1/`, whose LEF and pin order equal release 1.0's.
 
-| Figure | Release 1.0 (`pass_6`) | Release 1.1 (`eco1_3`) |
+| Figure | Release 1.0 (`pass_6`, `pass_7`) | Release 1.1 (`eco1_3`, `pass_7`) |
 |---|---|---|
 | Setup at SS, TT and FF, both modes, extracted, 5% OCV | +17.5 ps | +17.1 ps |
 | Hold at SS, TT and FF, both modes | +5.2 ps | +5.3 ps |
@@ -87,10 +104,10 @@ How the ECO got there:
 
 `signoff run --release` on the same database then gave `SIGNOFF PASS
 milarite_stlf_eco1: 32 passed; not applicable: antenna, levels`, with the
-record check at 22 of 22 (`eco1_3_release`). Open for release 1.1: one `make
-signoff` from an empty build folder on the final commit, which builds and
-signs off both configurations in one run; until it has run, release 1.1 is not
-released.
+record check at 22 of 22 (`eco1_3_release`). `pass_7` then built and signed
+off both releases in one `make signoff` from an empty build folder, as above;
+the table's figures are those of `pass_7` too (all but the RTL simulation's
+time are equal).
 
 The table gives release 1.0's figures, those of `pass_5`. Its final netlist and DEF are byte
 for byte those of `pass_4` (commit `349c3f2`, the same flow inputs), and 97
@@ -141,12 +158,15 @@ and gate-level runs, equivalence, RTL match, crossings, structure, placement,
 macros, grid, parasitics, corners, constraints, exceptions and goals;
 `pass_5_release` judged the same database with the release bars.
 `runs/signoff.csv` holds the figures of `pass_6` since its recording run.
+The sign-off run of release 1.0 inside `pass_7`'s `make signoff` (commit
+`b26b322`) gave the same figures, all but the RTL simulation's time.
 CI on a clean clone with an empty
 HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds, at
 `a58ddf1` in 19 minutes 36 seconds and at `dd9df67` (the records of release
 1.0) in 19 minutes 6 seconds. With ECO 1's function checks in `make test`, it
 passed all six steps at `e085053` in 21 minutes 34 seconds, at low priority
-beside a detailed route.
+beside a detailed route, and at `d12abc9` in 15 minutes 51 seconds, at low
+priority beside `pass_7a`'s flow.
 
 Open items and known weaknesses (none of them fails a check):
 
