@@ -48,7 +48,7 @@ levels` and `SIGNOFF PASS milarite_stlf_eco1: 32 passed; not applicable:
 antenna, levels`, with frozen passing; the own checks passed on both, and the
 target exited 0 after 2 hours 19 minutes. `signoff run --release` on that
 build then passed on both (`pass_7_release`: 31 passed, record 19 of 19;
-`pass_7_release_eco1`: 32 passed, frozen, record 22 of 22). The first try of
+`pass_7_release_eco1`: 32 passed, frozen 11 of 11, record 22 of 22). The first try of
 the same command (`pass_7a`, on `d12abc9`) built both databases but did not
 build ECO 1's patched sources and their synthesis, which the ECO's sign-off
 reads; `b26b322` adds them to the target. The final netlists and DEFs of
