@@ -165,8 +165,9 @@ HOME passed all six steps at commit `2a44230` in 17 minutes 42 seconds, at
 `a58ddf1` in 19 minutes 36 seconds and at `dd9df67` (the records of release
 1.0) in 19 minutes 6 seconds. With ECO 1's function checks in `make test`, it
 passed all six steps at `e085053` in 21 minutes 34 seconds, at low priority
-beside a detailed route, and at `d12abc9` in 15 minutes 51 seconds, at low
-priority beside `pass_7a`'s flow.
+beside a detailed route, at `d12abc9` in 15 minutes 51 seconds, at low
+priority beside `pass_7a`'s flow, and at `d929563` (the records of release
+1.1) in 10 minutes 50 seconds with nothing else running.
 
 Open items and known weaknesses (none of them fails a check):
 
