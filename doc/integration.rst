@@ -321,8 +321,9 @@ Hand-off views
 
 The views of release 1.1 are built from ECO 1's routed database (run
 ``eco1_3``, rebuilt identically in ``pass_7``) by ``make eco1-views`` and
-committed in ``handoff/eco1/``; those of release 1.0 are built from the routed database of ``pass_5`` (rebuilt
-identically in ``pass_6``) by ``make views`` and stay in ``handoff/``. The
+committed in ``handoff/eco1/``; those of release 1.0 are built from the
+routed database of ``pass_5`` (rebuilt identically in ``pass_6`` and
+``pass_7``) by ``make views`` and stay in ``handoff/``. The
 timing views come from the sign-off run's parasitics, one corner to a session
 and without a driving cell on the clock port. Every sign-off run rebuilds its
 release's LEF, Liberty files, pin order and SDC of each mode and compares them

@@ -330,7 +330,7 @@ otherwise. A dash means that the stage was not reached.
      - ``pass_7.rst``
    * - ``pass_7_release_eco1``
      - ``b26b322``, ``signoff run --release`` on the build of ``pass_7``, ECO 1
-     - sign-off with the release bars: SIGNOFF PASS, frozen and record 22 of 22 passed
+     - sign-off with the release bars: SIGNOFF PASS, frozen 11 of 11, record 22 of 22
      - 58,952 placed
      - +17.1 (extracted)
      - 0

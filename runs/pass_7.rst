@@ -85,7 +85,7 @@ which is why the routers took less time for the same work.
 Sign-off runs inside ``make signoff``
 -------------------------------------
 
-Both started at about 23:14, after the parasitics and the views:
+Both started at 23:09:52, after the parasitics and the views:
 
 .. code-block:: text
 
