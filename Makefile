@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/milarite_stlf.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
-SIGNOFF_PAIR_CORES ?= 7
+SIGNOFF_RUN_CORES ?= 14
 
 include $(wildcard mk/*.mk)
 
@@ -12,11 +12,9 @@ include $(wildcard mk/*.mk)
 
 all: test
 
-# the test command of the project: lock, design rules, testbench, coverage and
-# mutants, of release 1.0 and of ECO 1's patched sources
-test: eco1-source
+# the test command of the project: lock, design rules, testbench, coverage and mutants
+test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test-eco1
 
 lock:
 	signoff lock
@@ -104,25 +102,18 @@ HANDOFF := milarite_stlf.lef milarite_stlf_ss.lib milarite_stlf_ff.lib milarite_
 handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF)) handoff/
 
-# the whole sign-off from a clean checkout, of release 1.0 and of ECO 1 on it:
-# the flow to GDS, the sign-off parasitics and the views built from them, then
-# the two sign-off runs side by side, each followed by the project's own
-# checks, which run whatever the verdict; the target fails if any of them fails.
-# ECO 1's layout does not need its patched sources or their synthesis, but its
-# sign-off reads both (design files, bench, files.synth), so they are built here.
-signoff: finish eco1-synth eco1-finish
+# the whole sign-off from a clean checkout: the flow to GDS, the sign-off
+# parasitics and the views built from them, then the sign-off run and the
+# project's own checks, which run whatever the verdict; the target fails if
+# either fails
+signoff: finish
 	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/parasitics
-	signoff run $(ECO1_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1-parasitics
 	$(MAKE) views VIEWS_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/parasitics/parasitics)
-	$(MAKE) eco1-views ECO1_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/eco1-parasitics/parasitics)
 	mkdir -p $(SIGNOFF_OUT)
-	( signoff run $(CONFIG) -j $(SIGNOFF_PAIR_CORES); echo $$? > $(SIGNOFF_OUT)/base.verdict; \
-	  $(MAKE) signoff-checks > $(SIGNOFF_OUT)/base-checks.log 2>&1; echo $$? > $(SIGNOFF_OUT)/base.checks ) & \
-	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_PAIR_CORES); echo $$? > $(SIGNOFF_OUT)/eco1.verdict; \
-	  $(MAKE) signoff-checks-eco1 > $(SIGNOFF_OUT)/eco1-checks.log 2>&1; echo $$? > $(SIGNOFF_OUT)/eco1.checks ) & \
-	wait
-	tail -n 3 $(SIGNOFF_OUT)/base-checks.log $(SIGNOFF_OUT)/eco1-checks.log
-	[ "$$(cat $(SIGNOFF_OUT)/base.verdict $(SIGNOFF_OUT)/base.checks $(SIGNOFF_OUT)/eco1.verdict $(SIGNOFF_OUT)/eco1.checks)" = "$$(printf '0\n0\n0\n0')" ]
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_CORES); echo $$? > $(SIGNOFF_OUT)/base.verdict
+	$(MAKE) signoff-checks > $(SIGNOFF_OUT)/base-checks.log 2>&1; echo $$? > $(SIGNOFF_OUT)/base.checks
+	tail -n 3 $(SIGNOFF_OUT)/base-checks.log
+	[ "$$(cat $(SIGNOFF_OUT)/base.verdict $(SIGNOFF_OUT)/base.checks)" = "$$(printf '0\n0')" ]
 
 # the project's own checks on the final database
 signoff-checks:

@@ -59,7 +59,9 @@
       "+test=ring_reset",
       "+test=random_a",
       "+test=random_b",
-      "+test=random_c"
+      "+test=random_c",
+      "+test=pipe_off",
+      "+test=core_wait"
     ]
   },
   "spec": "doc/interface.rst",

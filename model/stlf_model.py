@@ -365,7 +365,7 @@ class StlfModel:
         if reg_write is not None:
             addr, data = reg_write
             if addr == CONTROL:
-                self.control = data & 0x3
+                self.control = data & 0xF
             elif addr == THRESHOLD:
                 self.threshold = data & 0xF
             elif addr in COUNTERS:
@@ -396,7 +396,8 @@ class StlfModel:
             if valid and tag == load.tag:
                 load.hit = True
                 load.way = way
-                load.used = bool(control & 1) and conf >= (threshold & 3)
+                enabled = control & 1 and not control >> (2 + load.pipe) & 1
+                load.used = bool(enabled) and conf >= (threshold & 3)
                 return
 
     def _forward(self, load):

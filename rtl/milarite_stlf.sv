@@ -87,7 +87,7 @@ module milarite_stlf
     core_reset_n <= core_rst_n;
 
   // configuration
-  logic                 predict_en;
+  logic [1:0]           predict_en;
   logic                 train_en;
   logic [1:0]           fwd_threshold;
   logic [1:0]           protect_threshold;
@@ -173,7 +173,7 @@ module milarite_stlf
     .tbl_set       (tbl_set),
     .tbl_way_we    (tbl_way_we),
     .tbl_wdata     (tbl_wdata),
-    .predict_en    (predict_en),
+    .predict_en    (predict_en[0]),
     .fwd_threshold (fwd_threshold),
     .l3_valid      (l3_valid[0]),
     .l3_lqid       (l3_lqid[0]),
@@ -205,7 +205,7 @@ module milarite_stlf
     .tbl_set       (tbl_set),
     .tbl_way_we    (tbl_way_we),
     .tbl_wdata     (tbl_wdata),
-    .predict_en    (predict_en),
+    .predict_en    (predict_en[1]),
     .fwd_threshold (fwd_threshold),
     .l3_valid      (l3_valid[1]),
     .l3_lqid       (l3_lqid[1]),

@@ -24,7 +24,7 @@ module stlf_ring_node
   input  logic                  ev_alloc_dropped,
 
   // configuration
-  output logic                  predict_en,
+  output logic [1:0]            predict_en,
   output logic                  train_en,
   output logic [1:0]            fwd_threshold,
   output logic [1:0]            protect_threshold
@@ -173,7 +173,7 @@ module stlf_ring_node
   logic                 req_core;
   logic                 armed;
   logic                 access;
-  logic [1:0]           control;
+  logic [3:0]           control;
   logic [3:0]           threshold;
   logic [COUNTERS-1:0][DATA_BITS-1:0] counter;
   logic [COUNTERS-1:0][1:0]           count_event;
@@ -190,7 +190,7 @@ module stlf_ring_node
   always_comb begin
     read_value = '0;
     if (held_addr == ADDR_CONTROL) begin
-      read_value[1:0] = control;
+      read_value[3:0] = control;
     end
     if (held_addr == ADDR_THRESHOLD) begin
       read_value[3:0] = threshold;
@@ -206,7 +206,7 @@ module stlf_ring_node
     if (!rst_n) begin
       ack <= 1'b0;
       armed <= 1'b0;
-      control <= 2'h3;
+      control <= 4'h3;
       threshold <= 4'hd;
       counter <= '0;
     end else begin
@@ -221,7 +221,7 @@ module stlf_ring_node
       end
 
       if (access && held_write && held_addr == ADDR_CONTROL) begin
-        control <= held_data[1:0];
+        control <= held_data[3:0];
       end
       if (access && held_write && held_addr == ADDR_THRESHOLD) begin
         threshold <= held_data[3:0];
@@ -245,7 +245,8 @@ module stlf_ring_node
     end
   end
 
-  assign predict_en = control[0];
+  assign predict_en[0] = control[0] & ~control[2];
+  assign predict_en[1] = control[0] & ~control[3];
   assign train_en = control[1];
   assign fwd_threshold = threshold[1:0];
   assign protect_threshold = threshold[3:2];

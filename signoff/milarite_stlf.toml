@@ -56,7 +56,7 @@ fails = "bench:run/test=training"
 
 [[fault]]
 patch = "tests/faults/r3_ring_side_ignores_core_ready.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_wait"
 
 [[fault]]
 patch = "tests/faults/r4_no_age_guard.patch"
@@ -79,6 +79,23 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/faults/r14_flit_behind_response_lost.patch"
 fails = "bench:run/test=ring_regs"
+
+[[fault]]
+patch = "tests/faults/pipe_off_bit_ignored.patch"
+fails = "bench:run/test=pipe_off"
+
+[[fault]]
+patch = "tests/faults/pipe_off_gates_other_pipe.patch"
+fails = "bench:run/test=pipe_off"
+
+# Release 1.0 closed setup at SS with +17 ps, on two paths that the RTL made
+# long: a ring counter incremented by an event decoded in the same cycle, and a
+# slot clock gate whose enable is decoded behind a register clocked 180 ps
+# after the gate. With both fixed, the block keeps 30 ps for the top's clock
+# and supply variation.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
 
 [[rebuilt]]
 committed = "handoff/milarite_stlf.lef"

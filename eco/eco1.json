@@ -1,87 +1,0 @@
-{
-  "top": "milarite_stlf",
-  "files": [
-    "build/eco1/src/rtl/stlf_pkg.sv",
-    "build/eco1/src/rtl/stlf_sync.sv",
-    "build/eco1/src/rtl/stlf_clock_gate.sv",
-    "build/eco1/src/rtl/stlf_sram.sv",
-    "build/eco1/src/rtl/stlf_lookup.sv",
-    "build/eco1/src/rtl/stlf_fwd_buf.sv",
-    "build/eco1/src/rtl/stlf_merge.sv",
-    "build/eco1/src/rtl/stlf_verify.sv",
-    "build/eco1/src/rtl/stlf_train.sv",
-    "build/eco1/src/rtl/stlf_ring_node.sv",
-    "build/eco1/src/rtl/milarite_stlf.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "stlf_tb",
-    "files": [
-      "build/eco1/src/tb/stlf_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco1/src/tb/vectors"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=flush",
-      "+test=store_order",
-      "+test=training",
-      "+test=ring_regs",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=random_a",
-      "+test=random_b",
-      "+test=random_c",
-      "+test=pipe_off",
-      "+test=core_wait"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/stlf_model.py",
-  "macros": [
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "flow/constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lookup_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
