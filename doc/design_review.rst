@@ -208,10 +208,11 @@ ECO 1
 
 ECO 1 (CONTROL bits 3:2, ``pipe_off``; see *Interface and behaviour*, section
 Pipe off) was read the same way, against the change as asked for and the
-documents, the patched RTL and model, the two new bench runs and the hand
-patch of the routed netlist. The netlist patch was evaluated gate by gate
-against the patched RTL and no fault was found in it, the RTL, the model or
-the runs. The findings concern the documents and the reach of one run.
+documents, the patched RTL and model of release 1.1 (commit ``b26b322``), the
+two new bench runs and the hand patch of the routed netlist. The netlist patch
+was evaluated gate by gate against the patched RTL and no fault was found in
+it, the RTL, the model or the runs. The findings concern the documents and
+the reach of one run.
 
 .. list-table::
    :header-rows: 1
@@ -253,4 +254,5 @@ the runs. The findings concern the documents and the reach of one run.
        at 5 MHz, twice, and R3's planted fault now fails there on its own
        first mismatch.
      - Bench run ``core_wait``. Planted fault
-       ``r3_ring_side_ignores_core_ready`` in the ECO configuration.
+       ``r3_ring_side_ignores_core_ready`` in the ECO configuration of
+       commit ``b26b322``.

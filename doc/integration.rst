@@ -198,13 +198,14 @@ Scan
 
 Shift runs both clocks at 100 MHz. Every flop inverts, because ASAP7 scan
 flops have only an inverting output, so a chain's output is the inverse of its
-input when the chain has an odd number of flops. In release 1.0 chains 0 to
-15 hold 369 or 370 flops each and chain 16 holds 122 (6,038 in all). Release
-1.1 (ECO 1) puts its two new CONTROL flops into chain 8 right after CONTROL
-bit 0, so chain 8 holds 371 flops (6,040 in all) and keeps its polarity. The
-order of each chain comes with the scan-inserted netlist, in
-``3_3_scan_chains.tsv`` of the flow for release 1.0 and ``eco1_scan_chains.tsv``
-of the ECO for release 1.1.
+input when the chain has an odd number of flops. The flow's scan insertion
+builds the chains, and the order of each chain comes with the scan-inserted
+netlist in the flow's ``3_3_scan_chains.tsv``. In release 1.0 chains 0 to 15
+hold 369 or 370 flops each and chain 16 holds 122 (6,038 in all). Release 1.1
+has the two flops of CONTROL bits 3:2 in chain 8, which holds 371 flops (6,040
+in all). The chains of releases 1.0 and 1.1 are rebuilt by ``make signoff`` at
+their commits. Release 1.2's figures are given in the README once its run is
+recorded.
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge
@@ -319,18 +320,22 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-The views of release 1.1 are built from ECO 1's routed database (run
-``eco1_3``, rebuilt identically in ``pass_7``) by ``make eco1-views`` and
-committed in ``handoff/eco1/``; those of release 1.0 are built from the
-routed database of ``pass_5`` (rebuilt identically in ``pass_6`` and
-``pass_7``) by ``make views`` and stay in ``handoff/``. The
-timing views come from the sign-off run's parasitics, one corner to a session
-and without a driving cell on the clock port. Every sign-off run rebuilds its
-release's LEF, Liberty files, pin order and SDC of each mode and compares them
-with the committed ones. ECO 1 keeps every port, pin shape, pin order and the
-outline, so release 1.1's LEF and pin order are release 1.0's, and only its
-Liberty differs. The SS and FF parasitics are the same file, because the kit
+Release 1.2's views are built by ``make views`` from its own routed database,
+copied by ``make handoff`` and committed in ``handoff/``, where they replace
+release 1.0's. The timing
+views come from the sign-off run's parasitics, one corner to a session and
+without a driving cell on the clock port. Every sign-off run rebuilds the LEF,
+Liberty files, pin order and SDC of each mode and compares them with the
+committed ones. The SS and FF parasitics are the same file, because the kit
 has one set of RC rules for both corners.
+
+Releases 1.0 (commit ``707e221``) and 1.1 (commit ``b26b322``) are rebuilt
+with ``make signoff`` at their commits, which builds the views of each release
+and compares them with those committed there. Release 1.0's views come from
+the routed database of ``pass_5``, rebuilt identically in ``pass_6`` and
+``pass_7``, and release 1.1's from that of ``eco1_3``, rebuilt identically in
+``pass_7``. Release 1.1 kept every port, pin shape, pin order and the outline
+of release 1.0, so only its Liberty differed.
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +368,27 @@ has one set of RC rules for both corners.
 Open items
 ----------
 
-The sign-off pending list is empty: ``make signoff`` from an empty build
-folder on the release commit ``707e221`` (run ``pass_5``) and the release run
-on its result (``pass_5_release``, again ``pass_6_release``) passed every
-check, and so did ECO 1's sign-off run on its database (``eco1_3``). For
-release 1.1, ``make signoff`` from an empty build folder on commit
-``b26b322`` (run ``pass_7``) built and judged both releases and passed every
-check of both, with the project's own checks, and the release runs on its
-result passed on both (``pass_7_release``, ``pass_7_release_eco1``). These
-items stay open at the databases of both releases, and none of them fails a
-check:
+For release 1.0, ``make signoff`` from an empty build folder on its commit
+``707e221`` (run ``pass_5``) and the release run on its result
+(``pass_5_release``, again ``pass_6_release``) passed every check. For release
+1.1, ``make signoff`` from an empty build folder on its commit ``b26b322`` (run
+``pass_7``) built and judged both releases and passed every check of both,
+with the project's own checks, and the release runs on its result passed on
+both (``pass_7_release``, ``pass_7_release_eco1``).
+
+Release 1.2 has not yet been signed off. The sign-off pending list names what
+it must still meet: the cell area, power and setup goals and the hold-cell
+count, which release 1.1's figures miss, the Liberty views, which are renewed
+from its routed database, and the recorded figures. Release 1.2's figures are
+given in the README once its run is recorded.
+
+These items stay open at the databases of releases 1.0 and 1.1, and none of
+them fails a check there:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
   against the ``core_clk`` rule of the Scan section.
-- Hold at FF is held by 5.2 ps and setup at SS by 17.5 ps; routed repairs are
-  limited to threshold-voltage swaps.
+- Hold at FF is held by 5.2 ps and setup at SS by 17.5 ps in release 1.0
+  (5.3 ps and 17.1 ps in release 1.1). Routed repairs are limited to
+  threshold-voltage swaps.

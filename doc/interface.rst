@@ -360,10 +360,9 @@ A load presented on pipe p in cycle t passes these stages.
 L1 cycle, by a training write or by the initialization sweep. A blocked lookup
 gives no prediction and the load does not train. Otherwise the load *hits* in
 the lowest way w whose entry is valid and has the load's tag. The prediction is
-*used* when the load hits, prediction is enabled (``CONTROL.predict``) and the
-entry's confidence is at least ``THRESHOLD.forward``. Changed in ECO 1 (release
-1.1): the load's pipe must also be on, that is CONTROL bit 2+p (``pipe_off``)
-must be 0 (see Pipe off).
+*used* when the load hits, prediction is enabled (``CONTROL.predict``), pipe p
+is on (CONTROL bit 2+p is 0, see Pipe off) and the entry's confidence is at
+least ``THRESHOLD.forward``.
 
 **Forwarding.** For a used prediction, each source s with a non-zero mask names
 the store ``X = sqtail - distance`` in slot ``j = slot(X)``. The source is
@@ -505,10 +504,6 @@ all-zero entry in cycle i. Loads whose L1 cycle falls in the sweep are blocked.
 Pipe off
 --------
 
-Changed in ECO 1 (release 1.1). In release 1.0 CONTROL has no ``pipe_off``
-field, bits 3:2 read 0 and a write to them is ignored, and ``CONTROL.predict``
-alone enables forwarding on both pipes.
-
 The core can turn off forwarding on one load pipe and keep training from both,
 to take a pipe whose forwarded data is in doubt out of service or to measure
 what each pipe gains from forwarding. While CONTROL bit 2+p is 1, no prediction
@@ -516,10 +511,11 @@ of pipe p is used, exactly as if ``CONTROL.predict`` were 0 for that pipe
 alone. Every load of pipe p still gets its ``fwdp_valid`` cycle with its ID, and
 ``fwdp_bytes`` and ``fwdp_data`` are 0. Its lookup, verification and training
 follow their usual rules, as do the counters, and the other pipe's
-predictions are used as before. The bits are read and written like the rest of CONTROL and take
-effect under the same rule as ``CONTROL.predict`` (see Ring node). A core reset
-clears both bits, and a ring reset leaves them as they are. With both bits set
-the block behaves as with ``CONTROL.predict`` = 0.
+predictions are used as before. The bits are read and written like the rest of
+CONTROL and take effect under the same rule as ``CONTROL.predict`` (see Ring
+node). A core reset clears both bits, and a ring reset leaves them as they are.
+With both bits set the block behaves as with ``CONTROL.predict`` = 0. The
+``pipe_off`` bits were added in release 1.1.
 
 Nothing is delivered to a load of a pipe that is off, so it is verified as a
 load whose prediction was not used. Its verdict is replay when some read byte
@@ -546,7 +542,8 @@ store writes, so where both pipes run the same loads in the same cycles, such
 pairs recur and the shared ways stay at confidence 0. With
 ``THRESHOLD.forward`` above 0 the other pipe then forwards fewer of those
 loads, and this lasts as long as the pipes keep running the same loads, also
-after the pipe is turned on again, since the rule is release 1.0's. Clearing
+after the pipe is turned on again, because the requests of both pipes for an
+entry still meet and rule 1 still writes the second at confidence 0. Clearing
 ``CONTROL.train`` while a pipe is off avoids it. In the bench run
 ``pipe_off``, whose pipes run different loads, pipe 1 took 1.000 loads per
 cycle and forwarded 0.875 per cycle while pipe 0 was off, with 87.5% of
@@ -608,10 +605,8 @@ at the edge after the access completes, ahead of any other flit.
      - rw
      - 0x3
      - Bit 0 ``predict``: forwarding enabled. Bit 1 ``train``: training
-       enabled. Bits 3:2 ``pipe_off``, rw, reset 0: bit 2+p set turns off
-       forwarding on load pipe p (see Pipe off). Other bits read 0.
-       Changed in ECO 1 (release 1.1): ``pipe_off`` is new, and in release
-       1.0 bits 3:2 read 0 and ignore writes
+       enabled. Bits 3:2 ``pipe_off``: bit 2+p set turns off forwarding on
+       load pipe p (see Pipe off). Other bits read 0
    * - 1
      - THRESHOLD
      - rw

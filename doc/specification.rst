@@ -32,7 +32,7 @@ once in eight cycles, so at least 7 of 8 lookup cycles give a prediction.
 The RTL is frozen. From the freeze on, a change to it needs a reason from a
 report, a review or a failing test, and the outline below stays fixed.
 
-Changes since the freeze, each for a finding of the second design review
+Changes since the freeze for findings of the second design review
 (*Design review*, R11 to R14):
 
 .. list-table::
@@ -54,34 +54,22 @@ Changes since the freeze, each for a finding of the second design review
 With both changes the block synthesizes to 50,810 cells (run ``pass_2``)
 against 50,716 at the freeze, and the outline stays as derived.
 
-ECO 1 (release 1.1) is a change of function made on the routed layout of
-release 1.0. The core must be able to turn off forwarding on one load pipe
-alone, to take a pipe whose forwarded data is in doubt out of service or to
-measure what each pipe gains, while the predictor keeps training from both
-pipes. CONTROL therefore gains the field ``pipe_off`` (bits 3:2, reset 0), and
-while bit 2+p is 1 no prediction of pipe p is used. Its behaviour and its
-effect on verification, training and the counters are defined in *Interface
-and behaviour*, section Pipe off.
+The core can turn off forwarding on one load pipe alone, to take a pipe whose
+forwarded data is in doubt out of service or to measure what each pipe gains,
+while the predictor keeps training from both pipes. CONTROL holds the field
+``pipe_off`` (bits 3:2, reset 0), and while bit 2+p is 1 no prediction of pipe
+p is used. Its behaviour and its effect on verification, training and the
+counters are defined in *Interface and behaviour*, section Pipe off. Release
+1.1 added the field after the freeze, because the testbench's ``pipe_off`` run
+fails on release 1.0's RTL.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Unit
-     - Change in ECO 1
-   * - ``stlf_ring_node``
-     - CONTROL grows from two to four flops, and bits 3:2 are written, read
-       and reset like bits 1:0. The single predict enable becomes one per
-       pipe, ``predict_en[p] = control[0] & ~control[2+p]``.
-       The ring side already holds four data bits of a request for
-       THRESHOLD and is unchanged.
-   * - top
-     - ``predict_en[p]`` drives the predict enable of ``u_lookup<p>``.
-       ``stlf_lookup`` is unchanged.
-
-The enable is formed from CONTROL's registers and meets the way select of L2
-beside the confidence test, so it is not on the longer branch of L2, which
-waits for the SRAM read data.
+CONTROL is four flops in ``stlf_ring_node``, and bits 3:2 are written, read
+and reset like bits 1:0. The ring side holds four data bits of a request,
+which serve CONTROL and THRESHOLD alike. Each pipe has its own predict enable,
+``predict_en[p] = control[0] & ~control[2+p]``, which the top connects to the
+single enable of ``u_lookup<p>``. The enable is formed from CONTROL's registers
+and meets the way select of L2 beside the confidence test, so it is not on the
+longer branch of L2, which waits for the SRAM read data.
 
 The forwarding window W (``FWD_ENTRIES``) is 32. Any value from 24 to 48 is
 allowed, and 32 came nearest to the planned 50,000 cells at the first

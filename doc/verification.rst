@@ -120,7 +120,8 @@ comment lines that name the generator and the command that makes them.
    * - ``NAME.meta.hex``
      - 32 bits
      - Cycle counts, clock periods, ``ring_node_id``, W, S, word widths and
-       whether the run prints figures
+       the figures word: bit 0 marks the workload figures, bit 1 the pipe-off
+       figures, and bit 2 names the pipe that is off
    * - ``NAME.core.hex``
      - 768 bits
      - One word per core cycle: the core inputs, the LSQ tail, the expected
@@ -131,8 +132,8 @@ comment lines that name the generator and the command that makes them.
        output flit
 
 A match vector is stored as up to eight pairs of a slot and a byte mask, which
-the testbench expands to 8W bits. Leading zeros are not written. The ten runs
-take 4.5 MB.
+the testbench expands to 8W bits. Leading zeros are not written. The twelve
+runs take 5.5 MB.
 
 Testbench
 ---------
@@ -250,9 +251,52 @@ Runs
      - 4,473
      - As ``random_a`` with another seed, with a core or ring reset after
        every disturbance.
+   * - ``pipe_off``
+     - 6,956
+     - A full store and a learned load on both pipes in every cycle, at a
+       forward threshold of 0. Each pipe turned off and on under traffic,
+       both pipes off, both bits swapped in one write, and the bits with
+       ``predict`` or ``train`` off. After every write CONTROL is read back,
+       and on both pipes the load of two cycles before the access cycle must
+       use the old bits and the load of the cycle before it, the first whose
+       L2 cycle starts after the write, the new ones. A core reset in
+       mid-traffic with both bits set, after which CONTROL reads 3 and both
+       pipes forward again. Two figure windows, described below.
+   * - ``core_wait``
+     - 6,078
+     - ``ring_clk`` at 200 ns. A request while the synchronized ready flag is
+       low and no access is open, answered with an error response. Twice, a
+       CONTROL write taken at the first ring edge after the ready flag falls
+       for a core reset of 8 and of 40 cycles: the request outlasts the reset
+       and the sweep, the core side waits 81 and 49 cycles with ``req`` high
+       and the core ready, the ring side abandons the access with an error
+       response, and CONTROL still reads 3.
 
 The random runs issue loads of random size and offset, some of them across a
 doubleword, and protocol-error match vectors with random ``mvp_bytes``.
+
+``ring_regs`` writes CONTROL with 0xFFFFFC and 0xFFFFF3, so that every bit
+outside the fields is set and the traffic behind the second write has both
+pipes on.
+
+Because rule 1 writes confidence 0, the replays of a pipe that is off bring
+the entries of its loads back to confidence 0, and at the reset threshold such
+a load is not forwarded again until it has been learned anew. ``pipe_off``
+therefore sets a forward threshold of 0 for its checks of the first load after
+each write.
+
+At the ring period of the port table the ring side sees the ready flag fall
+within three ring cycles and drops every open request long before the sweep
+ends, so the core side's wait for ``req`` to fall after a reset (R3 in *Design
+review*) cannot be reached. ``core_wait`` therefore runs the ring clock 20
+times slower. An open request then lasts two ring periods (400 ns) after the
+flag falls, longer than a short reset and the sweep (about 310 ns), while the
+flag stays low for longer than one ring period, so the ring side still sees
+it fall. Its ring edges are at 100 ns + k x 200 ns, still 4 modulo 8 ps away
+from every ``core_clk`` edge, so no two rising edges are closer than 4 ps. Its
+first request makes the planted fault of R3 fail on a mismatch of its own,
+because the design answers it with an error response through the not-ready
+path, which R13's fault leaves alone.
 
 The generator checks the ring traffic of every run and stops on a breach:
 every flit for another node leaves once, unchanged and in order, within two
@@ -261,8 +305,8 @@ cycles, and ``ring_out_flit`` is 0 when ``ring_out_valid`` is 0. It reads the
 model's expected outputs, so the RTL meets the same checks through the
 testbench's cycle-by-cycle comparison.
 
-All runs together are 43,506 core cycles and take about 2 s in Verilator at
-RTL.
+All twelve runs together are 56,540 core cycles and take about 1.2 s in
+Verilator at RTL.
 
 Of the mutants drawn by the sign-off check, the vectors leave one alive, and it
 is equivalent. Bit 1 of the index register of slot 19 stuck at 1
@@ -292,67 +336,6 @@ counts ``fwd0_valid`` and ``fwd1_valid`` in cycles t0 + 4 to t0 + 2051, which
 the core words flag, and prints ``FIGURE loads_per_cycle`` as that count over
 2,048. The expected values are 87.5 and 2.0. Every run also prints
 ``FIGURE cycles`` with its core cycle count.
-
-ECO 1 runs
-----------
-
-ECO 1 adds the ``pipe_off`` bits to CONTROL. Its RTL, testbench, generator
-and model are the frozen files with ``eco/eco1.patch`` applied in a copy under
-``build/eco1/src``, and its vectors are made there from the patched model. The
-patched testbench reads them from ``build/eco1/src/tb/vectors``. Bit 1 of
-the figures word in ``NAME.meta.hex`` marks a run that prints the pipe-off
-figures, and bit 2 names the pipe that is off. In ``ring_regs`` the CONTROL
-write with every bit set becomes a write of ``0xFFFFF3``, so that bits 23:4
-are still the ones outside the field and the traffic behind the write still
-has both pipes on. ECO 1 adds two runs to the ten above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 76
-
-   * - Run
-     - Core cycles
-     - Content
-   * - ``pipe_off``
-     - 6,956
-     - A full store and a learned load on both pipes in every cycle, at a
-       forward threshold of 0. Each pipe turned off and on under traffic,
-       both pipes off, both bits swapped in one write, and the bits with
-       ``predict`` or ``train`` off. After every write CONTROL is read back,
-       and on both pipes the load of two cycles before the access cycle must
-       use the old bits and the load of the cycle before it, the first whose
-       L2 cycle starts after the write, the new ones. A core reset in
-       mid-traffic with both bits set, after which CONTROL reads 3 and both
-       pipes forward again. Two figure windows, described below.
-   * - ``core_wait``
-     - 6,078
-     - ``ring_clk`` at 200 ns. A request while the synchronized ready flag is
-       low and no access is open, answered with an error response. Twice, a
-       CONTROL write taken at the first ring edge after the ready flag falls
-       for a core reset of 8 and of 40 cycles: the request outlasts the reset
-       and the sweep, the core side waits 81 and 49 cycles with ``req`` high
-       and the core ready, the ring side abandons the access with an error
-       response, and CONTROL still reads 3.
-
-At the ring period of the port table the ring side sees the ready flag fall
-within three ring cycles and drops every open request long before the sweep
-ends, so the core side's wait for ``req`` to fall after a reset (R3 in *Design
-review*) cannot be reached. ``core_wait`` therefore runs the ring clock 20
-times slower. An open request then lasts two ring periods (400 ns) after the
-flag falls, longer than a short reset and the sweep (about 310 ns), while the
-flag stays low for longer than one ring period, so the ring side still sees
-it fall. Its first request makes the planted fault of R3 fail on a mismatch
-of its own, because the design answers it with an error response through
-the not-ready path, which R13's fault leaves alone.
-
-Because rule 1 writes confidence 0, the replays of a pipe that is off bring
-the entries of its loads back to confidence 0, and at the reset threshold such
-a load is not forwarded again until it has been learned anew. ``pipe_off``
-sets a forward threshold of 0 for its checks of the first load after each
-write.
-
-The twelve runs of ECO 1 are 56,540 core cycles, take 5.4 MB of vectors and
-about 1.5 s in Verilator at RTL.
 
 Pipe-off figures
 ----------------
@@ -389,12 +372,58 @@ keep the training queue full, so a training write every 8 cycles blocks the
 lookups of both pipes. Pipe 1 still has a load accepted in every cycle but
 loses the prediction of one load in eight.
 
+Planted faults
+--------------
+
+Each file in ``tests/faults`` plants one fault of a review finding or of the
+``pipe_off`` function. The sign-off fault check applies it to a copy of the
+project and expects the run named below to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - File
+     - Fault
+     - Fails
+   * - ``r1_flush_misses_captured_data.patch``
+     - R1. A flush keeps the store data captured in its own cycle
+     - ``flush``
+   * - ``r2_macro_model_ors_writes.patch``
+     - R2. The macro's model ORs a write into the old word
+     - ``training``
+   * - ``r3_ring_side_ignores_core_ready.patch``
+     - R3. The ring side does not see the core-ready flag
+     - ``core_wait``
+   * - ``r4_no_age_guard.patch``
+     - R4. Neither store pipe has the age guard
+     - ``store_order``
+   * - ``r11_crossing_without_far.patch``
+     - R11. The generator's LSQ presents a crossing load without every
+       ``mvp_far`` bit set
+     - ``make vectors``, which stops on stale lanes
+   * - ``r12_every_byte_read.patch``
+     - R12. The verdict checks all eight bytes
+     - ``training``
+   * - ``r13_abandon_unanswered.patch``
+     - R13. A request open when the core-ready flag falls gets no error
+       response
+     - ``core_reset``
+   * - ``r14_flit_behind_response_lost.patch``
+     - R14. The waiting register is not kept while flits arrive
+     - ``ring_regs``
+   * - ``pipe_off_bit_ignored.patch``
+     - Pipe 1 ignores CONTROL bit 3
+     - ``pipe_off``
+   * - ``pipe_off_gates_other_pipe.patch``
+     - Each ``pipe_off`` bit turns off the other pipe
+     - ``pipe_off``
+
 Running
 -------
 
 ``make vectors`` regenerates ``tb/vectors`` from the model, which takes about
-10 s. ``make sim`` builds the testbench in ``build/bench`` with Verilator and
+5 s. ``make sim`` builds the testbench in ``build/bench`` with Verilator and
 runs every run, or only ``TEST=NAME``, with ``+period_ns=1.176``. Each run's
-log is ``build/bench/NAME.log``. ``make eco1-source`` makes ECO 1's copy and
-its vectors in about 8 s, and ``signoff/milarite_stlf_eco1.toml`` runs its
+log is ``build/bench/NAME.log``. The sign-off configuration runs the same
 twelve runs.
