@@ -193,6 +193,21 @@ The delivered-slot record is made in L3 in the buffer band and is used in M2 in
 the east column. It passes through one register stage in each cycle between,
 so its wire of up to 100 um is never on a critical path.
 
+Every counter event is registered at the end of the cycle in which it occurs,
+each pipe's in its own flop ahead of the sum over the pipes, so that the flop
+can be placed beside the unit that decodes the event and the run to the ring
+node at the south centre starts at a flop. The ring node adds the registered events to
+the counters one cycle later. A read returns the counter plus its pending
+event, and the event of a clearing write's own cycle is dropped when it
+arrives, so the ring sees every counter exactly as *Interface and behaviour*
+defines it. In release 1.1 the ``FORWARDED`` event was decoded from the L3 read
+and added to its 24-bit counter in the same cycle, which made that path the
+worst setup path at SS (+17.1 ps, run ``pass_7``). The RTL gains 22 flops, 14
+for the events and 8 that mark a counter cleared in the cycle before.
+Synthesis merges the event registers of the loads and the replays with the L2
+valid and verdict registers that hold the same values, so the netlist gains
+18.
+
 Timing budgets
 --------------
 

@@ -443,6 +443,40 @@ module milarite_stlf
     .ev_alloc_dropped  (alloc_dropped_event)
   );
 
+  // registered events
+  // Every event is registered here, ahead of the sum over the pipes, so that its flop can be
+  // placed beside the unit that decodes it and the run to the ring node starts at a flop.
+  logic [PIPES-1:0] load_pending;
+  logic [PIPES-1:0] blocked_pending;
+  logic [PIPES-1:0] forwarded_pending;
+  logic [PIPES-1:0] replay_pending;
+  logic [PIPES-1:0] protocol_error_pending;
+  logic             train_write_pending;
+  logic [1:0]       train_dropped_pending;
+  logic             alloc_dropped_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      load_pending <= '0;
+      blocked_pending <= '0;
+      forwarded_pending <= '0;
+      replay_pending <= '0;
+      protocol_error_pending <= '0;
+      train_write_pending <= 1'b0;
+      train_dropped_pending <= '0;
+      alloc_dropped_pending <= 1'b0;
+    end else begin
+      load_pending <= load_event;
+      blocked_pending <= blocked_event;
+      forwarded_pending <= forwarded_event;
+      replay_pending <= replay_event;
+      protocol_error_pending <= protocol_error_event;
+      train_write_pending <= train_write_event;
+      train_dropped_pending <= train_dropped_event;
+      alloc_dropped_pending <= alloc_dropped_event;
+    end
+  end
+
   // ring node and counters
   stlf_ring_node u_ring_node (
     .ring_clk          (ring_clk),
@@ -455,14 +489,14 @@ module milarite_stlf
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .core_ready        (core_ready),
-    .ev_load           (2'(load_event[0]) + 2'(load_event[1])),
-    .ev_forwarded      (2'(forwarded_event[0]) + 2'(forwarded_event[1])),
-    .ev_blocked        (2'(blocked_event[0]) + 2'(blocked_event[1])),
-    .ev_replay         (2'(replay_event[0]) + 2'(replay_event[1])),
-    .ev_protocol_error (2'(protocol_error_event[0]) + 2'(protocol_error_event[1])),
-    .ev_train_write    (train_write_event),
-    .ev_train_dropped  (train_dropped_event),
-    .ev_alloc_dropped  (alloc_dropped_event),
+    .ev_load           (2'(load_pending[0]) + 2'(load_pending[1])),
+    .ev_forwarded      (2'(forwarded_pending[0]) + 2'(forwarded_pending[1])),
+    .ev_blocked        (2'(blocked_pending[0]) + 2'(blocked_pending[1])),
+    .ev_replay         (2'(replay_pending[0]) + 2'(replay_pending[1])),
+    .ev_protocol_error (2'(protocol_error_pending[0]) + 2'(protocol_error_pending[1])),
+    .ev_train_write    (train_write_pending),
+    .ev_train_dropped  (train_dropped_pending),
+    .ev_alloc_dropped  (alloc_dropped_pending),
     .predict_en        (predict_en),
     .train_en          (train_en),
     .fwd_threshold     (fwd_threshold),

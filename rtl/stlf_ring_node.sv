@@ -13,7 +13,7 @@ module stlf_ring_node
   input  logic                  rst_n,
   input  logic                  core_ready,
 
-  // events
+  // events, registered in the cycle after they occur
   input  logic [1:0]            ev_load,
   input  logic [1:0]            ev_forwarded,
   input  logic [1:0]            ev_blocked,
@@ -177,7 +177,11 @@ module stlf_ring_node
   logic [3:0]           threshold;
   logic [COUNTERS-1:0][DATA_BITS-1:0] counter;
   logic [COUNTERS-1:0][1:0]           count_event;
+  logic [COUNTERS-1:0][1:0]           pending_event;
+  logic [COUNTERS-1:0]                counter_clear;
+  logic [COUNTERS-1:0]                counter_cleared;
   logic [DATA_BITS-1:0] read_value;
+  logic [1:0]           read_pending;
 
   stlf_sync u_req_sync (.clk(clk), .d(req), .q(req_core));
 
@@ -186,9 +190,19 @@ module stlf_ring_node
   assign count_event = {{1'b0, ev_alloc_dropped}, ev_train_dropped, {1'b0, ev_train_write},
                         ev_protocol_error, ev_replay, ev_blocked, ev_forwarded, ev_load};
 
+  // pending events
+  // The event of a clearing write's own cycle arrives one cycle after the write and is
+  // dropped here, because the write wins over it.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    assign counter_clear[i] = access && held_write && held_addr == ADDR_LOADS + ADDR_BITS'(i);
+    assign pending_event[i] = counter_cleared[i] ? 2'd0 : count_event[i];
+  end
+
   // register read
+  // a counter reads as its register plus the event still pending
   always_comb begin
     read_value = '0;
+    read_pending = '0;
     if (held_addr == ADDR_CONTROL) begin
       read_value[3:0] = control;
     end
@@ -198,6 +212,7 @@ module stlf_ring_node
     for (int i = 0; i < COUNTERS; i++) begin
       if (held_addr == ADDR_LOADS + ADDR_BITS'(i)) begin
         read_value = counter[i];
+        read_pending = pending_event[i];
       end
     end
   end
@@ -209,6 +224,7 @@ module stlf_ring_node
       control <= 4'h3;
       threshold <= 4'hd;
       counter <= '0;
+      counter_cleared <= '0;
     end else begin
       if (!req_core) begin
         armed <= 1'b1;
@@ -227,21 +243,22 @@ module stlf_ring_node
         threshold <= held_data[3:0];
       end
 
-      // a clearing write wins over the event
+      // a clearing write wins over the pending event
       for (int i = 0; i < COUNTERS; i++) begin
-        if (access && held_write && held_addr == ADDR_LOADS + ADDR_BITS'(i)) begin
+        if (counter_clear[i]) begin
           counter[i] <= '0;
         end else begin
-          counter[i] <= counter[i] + DATA_BITS'(count_event[i]);
+          counter[i] <= counter[i] + DATA_BITS'(pending_event[i]);
         end
       end
+      counter_cleared <= counter_clear;
     end
   end
 
   // response register, never reset
   always_ff @(posedge clk) begin
     if (access && !held_write) begin
-      response_data <= read_value;
+      response_data <= read_value + DATA_BITS'(read_pending);
     end
   end
 

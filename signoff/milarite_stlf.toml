@@ -37,7 +37,7 @@ reason = "request, acknowledge and core-ready flag of the ring handshake, two fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.held_data", "u_ring_node.held_addr", "u_ring_node.held_write"]
-to = ["u_ring_node.control", "u_ring_node.threshold", "u_ring_node.counter", "u_ring_node.response_data"]
+to = ["u_ring_node.control", "u_ring_node.threshold", "u_ring_node.counter", "u_ring_node.counter_cleared", "u_ring_node.response_data"]
 reason = "held by the ring side while req is high; the core side uses them only in the access cycle, which the synchronized req enables"
 
 [[crossing]]
