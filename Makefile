@@ -5,6 +5,8 @@ CONFIG := signoff/milarite_stlf.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN_CORES ?= 14
+# hold cells in the final netlist, at most; release 1.0's closure took 4,070
+HOLD_CELLS_LIMIT := 2300
 
 include $(wildcard mk/*.mk)
 
@@ -121,3 +123,4 @@ signoff-checks:
 	$(MAKE) scan-enable-report SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_SPEF_DIR=$(SIGNOFF_OUT)/milarite_stlf/parasitics
 	$(MAKE) xcheck clock-report shape-check vt-check
 	$(MAKE) floorplan-check PLACED_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) hold-cells HOLD_SPEF=$(SIGNOFF_OUT)/milarite_stlf/parasitics/FF.spef HOLD_CELLS_MAX=$(HOLD_CELLS_LIMIT)
