@@ -89,6 +89,10 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_
 # extraction move the fast corner's delays by a few ps.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW_SS = 80
+# SLVT cells go back to LVT where setup at the slow corner keeps this much,
+# which is the +30 ps goal of the sign-off configuration with 10 ps for the
+# difference between this stage's extraction and sign-off's
+export ECO_RECOVER_MARGIN = 40
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -3,7 +3,11 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# After many swapMaster calls the timer's worst slack lags the paths (seen
+# on release 1.0's routed database: -574 ps against -12.9 ps from its paths
+# and from a new session), so delays are computed again before any slack is read.
 proc report_slack {label} {
+  sta::delays_invalid
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
@@ -141,6 +145,114 @@ for {set round 0} {$round < 4 && [sta::worst_slack_scene $scene min] < $margin} 
   }
 }
 
+# leakage: SLVT cells that the routed slack no longer needs go back to LVT.
+# Rounds go from the most setup slack down to the margin; a round's swaps are
+# undone on every path that it took below the margin, and on every net whose
+# slew it took over the limit.
+proc setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_instance {pin_name} {
+  return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
+proc recovery_candidates {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_SL [$master getName]] ||
+        [dict exists $::by_hand [$inst getName]]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      lappend candidates $inst
+    }
+  }
+  return $candidates
+}
+
+set slow [sta::find_scene [lindex $::env(CORNERS) 0]]
+set recover_margin $::env(ECO_RECOVER_MARGIN)
+set slvt_before [llength [recovery_candidates]]
+set recovered 0
+foreach threshold [list 300 150 100 70 $recover_margin] {
+  if {$threshold < $recover_margin} {
+    continue
+  }
+  set round {}
+  sta::delays_invalid
+  foreach inst [recovery_candidates] {
+    if {[setup_slack $inst] > $threshold && [swap $inst L "recovery above $threshold ps"]} {
+      lappend round $inst
+    }
+  }
+  set round_names [dict create]
+  foreach inst $round {
+    dict set round_names [$inst getName] 1
+  }
+  set undone 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set back {}
+    sta::delays_invalid
+    foreach path [find_timing_paths -path_delay max -slack_max $recover_margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach pin [[$path path] pins] {
+        set cell [pin_instance [get_full_name $pin]]
+        if {[dict exists $round_names $cell]} {
+          dict set back $cell 1
+        }
+      }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] -filter "direction == output"] {
+        set cell [pin_instance [get_full_name $driver]]
+        if {[dict exists $round_names $cell]} {
+          dict set back $cell 1
+        }
+      }
+    }
+    if {[dict size $back] == 0} {
+      break
+    }
+    if {$pass == 7} {
+      set back $round_names
+    }
+    foreach name [dict keys $back] {
+      set inst [$block findInst $name]
+      if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+        swap $inst SL "recovery undone"
+        incr undone
+      }
+    }
+  }
+  incr recovered [expr {[llength $round] - $undone}]
+  utl::info FLW 913 [format "ECO: recovery above %s ps: %d cells to LVT, %d undone, setup %.1f ps." \
+    $threshold [llength $round] $undone [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+}
+utl::info FLW 914 "ECO: $recovered of $slvt_before SLVT logic cells went back to LVT."
+
 # no cell may have moved or changed its width
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -152,17 +264,6 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $footprint]} {
   error "ECO: cells were removed"
 }
-set changed 0
-set by_repair 0
-foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr changed
-    if {![dict exists $::by_hand [$inst getName]]} {
-      incr by_repair
-    }
-  }
-}
-utl::info FLW 910 "ECO: $changed cells changed threshold voltage: $swapped swaps by the rules above, $by_repair cells by repair_timing."
 
 report_slack after
 report_checks -path_delay min -fields {slew capacitance} -digits 1 -group_path_count 5 -format end
@@ -170,11 +271,18 @@ report_checks -path_delay max -fields {slew capacitance} -digits 1 -group_path_c
 
 # Extraction drops the router's patches from the database in memory, so the
 # swaps are written out and applied to the routed database in a new session.
+set changed 0
+set by_repair 0
 set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+  if {[dict get $masters [$inst getName]] ne $master} {
     puts $file [list [$inst getName] $master]
+    incr changed
+    if {![dict exists $::by_hand [$inst getName]]} {
+      incr by_repair
+    }
   }
 }
 close $file
+utl::info FLW 910 "ECO: $changed cells changed threshold voltage: $swapped swaps by the rules above, $recovered by leakage recovery, $by_repair cells by repair_timing."
