@@ -198,14 +198,49 @@ Scan
 
 Shift runs both clocks at 100 MHz. Every flop inverts, because ASAP7 scan
 flops have only an inverting output, so a chain's output is the inverse of its
-input when the chain has an odd number of flops. The flow's scan insertion
-builds the chains, and the order of each chain comes with the scan-inserted
-netlist in the flow's ``3_3_scan_chains.tsv``. In release 1.0 chains 0 to 15
-hold 369 or 370 flops each and chain 16 holds 122 (6,038 in all). Release 1.1
-has the two flops of CONTROL bits 3:2 in chain 8, which holds 371 flops (6,040
-in all). The chains of releases 1.0 and 1.1 are rebuilt by ``make signoff`` at
-their commits. Release 1.2's figures are given in the README once its run is
-recorded.
+input when the chain has an odd number of flops.
+
+Chain 16 holds every ``ring_clk`` flop. Chains 0 to 15 share the ``core_clk``
+flops, and their lengths differ by at most one flop. The scan ports sit
+together at the middle of the south edge, where each chain starts and ends.
+The flow stitches the chains twice. The first stitch follows global placement
+and takes the ``core_clk`` flops in 16 wedges of equal size around the ports,
+each chain out through the west half of its wedge and back through the east
+half. It gives the placed database its chains, and its order is written to
+``3_3_scan_chains.tsv``.
+
+The second stitch follows the clock tree and comes before hold repair. It
+orders the chains by clock leaf, the net that drives a flop's clock pin,
+whether or not the leaf is behind a slot clock gate:
+
+- The ``core_clk`` leaves are dealt to chains 0 to 15 in wedges around the
+  ports, west to east by the angle of their branch (the leaves whose buffers
+  share an input net) and then by their own. A leaf on the border of two
+  wedges is split between the two chains.
+- Each chain takes its leaves on a short path out from its ``scan_in`` port
+  and back to its ``scan_out`` port, with the flops of a leaf one after
+  another. A link from one leaf to the next counts 25 um longer for each level
+  of the tree between the two leaf buffers and the net that they share.
+- No chain ends on the first stage of a synchronizer, and the port buffers of
+  the first stitch are kept.
+
+A link between two flops of one leaf shares their whole clock path and needs
+no hold cell. Between two leaves the early and late derates act on the clock
+paths below the net that the leaves share, so a link across the upper levels
+of the tree often needs a hold cell. The weight of 25 um per level keeps such
+links rare at the cost of some scan wire. The later stages change a scan link
+only by adding buffers in its net, so this order is final, and it is written
+to ``4_cts_scan_chains.tsv``. ``make scan-shift`` compares the chains traced
+in a database's netlist with the report of its stage, ``3_3_scan_chains.tsv``
+up to ``3_place.odb`` and ``4_cts_scan_chains.tsv`` from ``4_cts.odb`` on, and
+fails on any difference.
+
+Releases 1.0 and 1.1 were built with the first stitch only. In release 1.0
+chains 0 to 15 hold 369 or 370 flops each and chain 16 holds 122 (6,038 in
+all). Release 1.1 has the two flops of CONTROL bits 3:2 in chain 8, which
+holds 371 flops (6,040 in all). The chains of releases 1.0 and 1.1 are rebuilt
+by ``make signoff`` at their commits. Release 1.2's figures are given in the
+README once its run is recorded.
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge

@@ -81,6 +81,10 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # detailed route
+# The router's own arguments on this platform, and a marker report after every
+# iteration, so that the first iteration's markers can be placed by layer and
+# region.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # The RTL's clock gates are RVT cells, whose gaps need RVT fillers as well.
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 

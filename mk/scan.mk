@@ -1,8 +1,10 @@
-# scan shift of the stitched netlist in Verilator; give SCAN_ODB for another database, such as the final one
+# scan shift of the stitched netlist in Verilator; give SCAN_ODB for another database, such as the final one.
+# The chain report is the one beside that database for its stage: the stitch after global placement up to
+# the placed database, the order by clock leaf from the clock tree on.
 
 SCAN_DIR := build/gatesims/scan
 SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
-SCAN_REPORT ?= $(FLOW_RESULTS)/3_3_scan_chains.tsv
+SCAN_REPORT ?= $(dir $(SCAN_ODB))$(if $(filter 1_% 2_% 3_%,$(notdir $(SCAN_ODB))),3_3,4_cts)_scan_chains.tsv
 SCAN_NETLIST := $(SCAN_DIR)/$(basename $(notdir $(SCAN_ODB))).v
 SCAN_THREADS ?= 3
 

@@ -178,7 +178,8 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="stitching report, 3_3_scan_chains.tsv")
+    parser.add_argument("--chains", required=True,
+                        help="chain report of the database, 3_3_scan_chains.tsv or 4_cts_scan_chains.tsv")
     parser.add_argument("--build", required=True)
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/verilog/stdcell"))

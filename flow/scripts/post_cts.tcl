@@ -128,7 +128,6 @@ proc split_leaf {buffer limit moved} {
   set keyed [lmap iterm $sinks { list [lindex [$iterm getAvgXY] $axis] $iterm }]
   set sorted [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
   set half [expr {[llength $sorted] / 2}]
-  set first [lrange $sorted 0 [expr {$half - 1}]]
   set second [lrange $sorted $half end]
   set copy [clone_leaf_buffer $buffer clkbuf_split_$::split_count]
   incr ::split_count
@@ -164,14 +163,19 @@ foreach buffer $leaves {
   incr added [split_leaf $buffer $limit 0]
 }
 utl::info FLW 906 "Clock tree: [llength $leaves] leaf nets, $added split off beyond $::env(CTS_LEAF_SPAN) um."
+
+# The scan chains are stitched again along the finished leaves, so that few
+# scan links cross from one leaf to another and need a hold cell.
+source [file join [file dirname [info script]] scan_order.tcl]
 global_connect
-estimate_parasitics -placement
 detailed_placement
+# The SDC below times its port budgets on this estimate, so it is made once the
+# new leaf buffers are legal and before the constraints are read.
+estimate_parasitics -placement
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
 source [file join [file dirname [info script]] delay_cells.tcl]
 repair_timing_helper
 detailed_placement
