@@ -63,6 +63,12 @@ counters are defined in *Interface and behaviour*, section Pipe off. Release
 1.1 added the field after the freeze, because the testbench's ``pipe_off`` run
 fails on release 1.0's RTL.
 
+Release 1.2 changes two paths for timing, each for a path in release 1.1's
+reports: the counter events are registered ahead of the counters (section
+Pipeline, +17.1 ps at SS in run ``eco1_3``), and each slot clock gate takes its
+enable from a register (section Clock-gate enables, +38.2 ps). Neither changes
+the behaviour at the ports or through the ring.
+
 CONTROL is four flops in ``stlf_ring_node``, and bits 3:2 are written, read
 and reset like bits 1:0. The ring side holds four data bits of a request,
 which serve CONTROL and THRESHOLD alike. Each pipe has its own predict enable,
@@ -171,7 +177,8 @@ where each stage's registers stand.
        the delivered slot of every byte.
    * - S0
      - s
-     - Store, flush and head capture registers on the west edge.
+     - Store capture registers on the west edge, and the slot write enables
+       and scrubbed valid bits in the buffer.
    * - S1
      - s+1
      - Buffer slots.
@@ -196,8 +203,8 @@ so its wire of up to 100 um is never on a critical path.
 Every counter event is registered at the end of the cycle in which it occurs,
 each pipe's in its own flop ahead of the sum over the pipes, so that the flop
 can be placed beside the unit that decodes the event and the run to the ring
-node at the south centre starts at a flop. The ring node adds the registered events to
-the counters one cycle later. A read returns the counter plus its pending
+node at the south centre starts at a flop. The ring node adds the registered
+events to the counters one cycle later. A read returns the counter plus its pending
 event, and the event of a clearing write's own cycle is dropped when it
 arrives, so the ring sees every counter exactly as *Interface and behaviour*
 defines it. In release 1.1 the ``FORWARDED`` event was decoded from the L3 read
@@ -254,6 +261,11 @@ fit that less the 35 ps uncertainty.
      - 706 ps
      - 671 ps
      - 121 ps
+   * - ``st*`` pin to slot write enable
+     - 470 ps
+     - 706 ps
+     - 671 ps
+     - 593 ps
    * - ``mv*`` pin to M0 register
      - 765 ps
      - 411 ps
@@ -281,6 +293,12 @@ one buffer and 20 um of wire (110 + 45 + 30 = 185 ps, 194 ps with derate). Only
 a register may stand behind an LSQ pin, because the 376 ps that is left after
 uncertainty must also absorb the port register's offset from the mean clock
 arrival.
+
+The store, flush and head pins also feed the write decode of the next cycle
+(section Clock-gate enables). Its path is an input buffer, 100 um of wire into
+the buffer, a 7-bit compare of 4 levels, the flush, head and pair conditions
+of 3 levels and the setup of the enable register (45 + 150 + 180 + 135 + 55 =
+565 ps, 593 ps with derate).
 
 Internal stages
 ~~~~~~~~~~~~~~~
@@ -312,11 +330,11 @@ Internal stages
      - 885 ps
      - 929 ps
    * - S1
-     - Register 110, 100 um from the west edge to the buffer, age compare 4
-       levels, flush, head and pipe conditions 2 levels, write-enable fanout 2
-       levels and 50 um, data mux 1 level, setup 55
-     - 795 ps
-     - 835 ps
+     - Register 110, 100 um from the west edge to the buffer, pair check 5
+       levels, index select 1 level, scrub compare 2 levels, write conditions
+       3 levels, setup 55
+     - 810 ps
+     - 851 ps
    * - M1
      - Register 110, tail-segment mask 1 level, 32-bit priority 5 levels,
        segment choice 2 levels, 20 um, setup 55
@@ -349,23 +367,32 @@ recorded with the runs.
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
 
-A slot's clock gate samples its enable at the rising edge of its own clock
-pin, which the tree reaches before the slot's 82 registers by the gate's delay
-and the subtree behind it (13 ``BUFx12`` per slot). After the tree, on
-estimated wires at SS, a gate leads the mean clock arrival of its registers by
-138 to 142 ps. The enable check takes the launching register's clock with the
-late derate and the gate's clock with the early one, so it sees a lead of about
-176 ps. The enable path therefore has 1141 - 176 - 68 = 897 ps from the clock
-pin of its launching register to the gate's enable pin, where 68 ps is the
-gate's setup time at the enable's slew. The write enable of a slot is formed
-within this budget, and at global route it is the worst setup endpoint of the
-block.
+A slot's clock gate samples its enable at the rising edge of its clock pin.
+The tree balances a slot's registers with the ungated ones, so it reaches
+the gate earlier by the gate's delay and the subtree behind it, three levels
+of ``BUFx12`` over the 150 to 170 um (half-perimeter) that a slot's byte lanes
+cover. On the routed database of release 1.0 (run ``pass_7``) at SS, the gates
+lead the mean clock arrival of their registers by 142 to 159 ps. The enable
+check takes the gate's clock with the early derate and the launching
+register's clock with the late one, which adds about 22 ps. On the worst
+check (slot 7, launched by the store capture register ``cap_sqidx[11]``) the
+launching register was clocked 11 ps after the slot's mean, so the gate's
+clock led the launch by 181 ps and the check closed with 38 ps at sign-off.
+Splitting each gate among its registers halved the lead but moved the
+distance onto the enable net (run ``trial_8``).
 
-Splitting each gate into four copies placed among their registers, each with
-one buffer, cut the lead to 70 to 83 ps, but a slot's registers span 150 to
-170 um, so the enable net then had to reach four gates over up to 133 um and
-gained back what the clock lost (run ``trial_8``). The single gate per slot is
-kept.
+Each gate therefore takes its enable straight from a register
+(``slot_write``). The write decode runs one cycle ahead, in S0, on the store,
+flush and head pins and on each slot's state after the coming edge, and
+applies the rules of *Interface and behaviour*, section Forwarding buffer, to
+the stores as they are presented. The valid bit that survives the flush and
+head scrub (``kept``) is registered with the enable, because the next decode
+needs it, and the flush and head are no longer captured. The scrub rebuilds a
+slot's index from the slot number, its quotient and its wrap bit, since a slot
+holds only indices congruent to its number. Nothing then reads the low five
+index bits of a slot, and synthesis removes them. The change adds 64 flops and
+removes 175. The enable check sees only the register's clock to output and its
+wire, and the decode is timed from the ``st*`` pins within their port budget.
 
 Hold
 ~~~~
@@ -581,7 +608,7 @@ Placement regions
        and merge to its west and pipe 1's to its east, each ordered by byte
        lane, with the L0 and output registers along the north edge
    * - West edge
-     - Store, flush and head capture registers
+     - Store capture registers
    * - East column
      - Match-vector capture, verify of both pipes and the verdict registers
    * - South centre

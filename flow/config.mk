@@ -72,9 +72,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_LEAF_SPAN = 30
 export HOLD_SLACK_MARGIN = 10
 
-# The tree clocks each slot's gate ahead of the registers by the delay of the
-# gate and its branch, which the gate's enable check loses. Repair aims for
-# 20 ps more so that the routed wires do not take the check below zero.
+# Repair after the tree aims for 20 ps past zero, since the routed wires take
+# setup at SS back (release 1.0: +30.2 ps at global route, -12.9 ps routed
+# before its repair).
 export SETUP_SLACK_MARGIN = 20
 
 # global route
@@ -93,9 +93,11 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_
 # extraction move the fast corner's delays by a few ps.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW_SS = 80
-# SLVT cells go back to LVT where setup at the slow corner keeps this much,
-# which is the +30 ps goal of the sign-off configuration with 10 ps for the
-# difference between this stage's extraction and sign-off's
+# Setup at the slow corner is repaired up to this much, and SLVT cells go back
+# to LVT where it keeps this much: the +30 ps goal of the sign-off
+# configuration with 10 ps for the difference between this stage's extraction
+# and sign-off's
+export ECO_SETUP_MARGIN = 40
 export ECO_RECOVER_MARGIN = 40
 
 # final report

@@ -70,84 +70,124 @@ module stlf_fwd_buf
         lowest_byte = 3'(b);
   endfunction
 
+  // one-hot slot of a valid store
+  // Icarus loses bit writes to a function's own result, so the slots are built in a local
+  function automatic logic [W-1:0] slot_targets(input logic valid, input logic [SQ_BITS-1:0] sqidx);
+    logic [W-1:0] slots;
+    for (int j = 0; j < W; j++) begin
+      slots[j] = 1'b0;
+      for (int k = 0; k < QUOTIENTS; k++)
+        slots[j] |= 32'(sqidx[IDX_BITS-1:0]) == j + k * W;
+      slots[j] &= valid;
+    end
+    return slots;
+  endfunction
+
+  // index of a store held by slot j, rebuilt from j, its quotient and its wrap bit; a slot only
+  // holds indices congruent to its number, and the constant low bits shrink the scrub compares
+  function automatic logic [SQ_BITS-1:0] slot_index(input int j, input logic [SQ_BITS-1:0] sqidx);
+    logic [QUOTIENTS-1:0] q;
+    int                   base;
+    q = quotient(sqidx[IDX_BITS-1:0]);
+    base = j;
+    for (int k = 1; k < QUOTIENTS; k++)
+      if (q[k])
+        base = j + k * W;
+    return {sqidx[IDX_BITS], IDX_BITS'(base)};
+  endfunction
+
   // S0 capture
   logic [1:0]               cap_valid;
   logic [1:0][SQ_BITS-1:0]  cap_sqidx;
   logic [1:0][63:0]         cap_data;
   logic [1:0][7:0]          cap_mask;
-  logic                     cap_flush_valid;
-  logic [SQ_BITS-1:0]       cap_flush_sqidx;
-  logic [SQ_BITS-1:0]       cap_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cap_valid <= '0;
-      cap_flush_valid <= 1'b0;
-    end else begin
+    else
       cap_valid <= {st1_valid, st0_valid};
-      cap_flush_valid <= st_flush_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
     cap_sqidx <= {st1_sqidx, st0_sqidx};
     cap_data <= {st1_data, st0_data};
     cap_mask <= {st1_mask, st0_mask};
-    cap_flush_sqidx <= st_flush_sqidx;
-    cap_head <= st_head;
   end
 
-  // S1 store checks
-  logic [1:0]           drop;
-  logic [1:0][2:0]      cap_offset;
-  logic [1:0][W-1:0]    target;
-  logic                 first_younger;
+  // S1 store checks and data select
+  logic [1:0][2:0]              cap_offset;
+  logic [1:0][W-1:0]            target;
+  logic                         first_younger;
+  logic [W-1:0]                 take_second;
+  logic [W-1:0][SQ_BITS-1:0]    write_sqidx;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [SQ_BITS-1:0] sqidx;
-      logic [W-1:0]       slots;
-
-      drop[p] = (cap_flush_valid && at_or_after(cap_sqidx[p], cap_flush_sqidx)) ||
-                !at_or_after(cap_sqidx[p], cap_head);
       cap_offset[p] = lowest_byte(cap_mask[p]);
-
-      // Icarus takes no select after a variable index into an outer dimension, so the pipe's
-      // index is copied out and its targets built whole
-      sqidx = cap_sqidx[p];
-      for (int j = 0; j < W; j++) begin
-        slots[j] = 1'b0;
-        for (int k = 0; k < QUOTIENTS; k++)
-          slots[j] |= 32'(sqidx[IDX_BITS-1:0]) == j + k * W;
-        slots[j] &= cap_valid[p];
-      end
-      target[p] = slots;
+      target[p] = slot_targets(cap_valid[p], cap_sqidx[p]);
     end
     first_younger = younger(cap_sqidx[0], cap_sqidx[1]);
+
+    // the loser of a pair is always dropped, so the pair check alone selects the data
+    for (int j = 0; j < W; j++) begin
+      take_second[j] = target[1][j] && !(target[0][j] && first_younger);
+      write_sqidx[j] = take_second[j] ? cap_sqidx[1] : cap_sqidx[0];
+    end
   end
 
-  // S1 flush, head scrub and write enables
-  logic [W-1:0]       kept;
-  logic [1:0][W-1:0]  write;
-  logic [W-1:0]       take_second;
+  // S0 flush, head scrub and writes, a cycle ahead
+  // the tree clocks a slot gate ahead of its registers by the gate and its subtree, and ahead of
+  // the capture registers by about 180 ps at SS, so the gate's enable comes straight from a
+  // register; the scrub is registered with it, since the decode needs the slots' next state
+  logic [1:0]                   store_valid;
+  logic [1:0][SQ_BITS-1:0]      store_sqidx;
+  logic [1:0]                   next_drop;
+  logic [1:0][W-1:0]            next_target;
+  logic                         next_first_younger;
+  logic [W-1:0]                 next_valid;
+  logic [W-1:0][SQ_BITS-1:0]    next_sqidx;
+  logic [W-1:0]                 next_kept;
+  logic [1:0][W-1:0]            next_write;
+  logic [W-1:0]                 kept;
+  logic [W-1:0]                 slot_write;
+
+  assign store_valid = {st1_valid, st0_valid};
+  assign store_sqidx = {st1_sqidx, st0_sqidx};
 
   always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      next_drop[p] = (st_flush_valid && at_or_after(store_sqidx[p], st_flush_sqidx)) ||
+                     !at_or_after(store_sqidx[p], st_head);
+      next_target[p] = slot_targets(store_valid[p], store_sqidx[p]);
+    end
+    next_first_younger = younger(store_sqidx[0], store_sqidx[1]);
+
     for (int j = 0; j < W; j++) begin
-      kept[j] = slot_valid[j] &&
-                !(cap_flush_valid && at_or_after(slot_sqidx[j], cap_flush_sqidx)) &&
-                at_or_after(slot_sqidx[j], cap_head);
+      next_valid[j] = kept[j] || slot_write[j];
+      next_sqidx[j] = slot_index(j, slot_write[j] ? write_sqidx[j] : slot_sqidx[j]);
+      next_kept[j] = next_valid[j] &&
+                     !(st_flush_valid && at_or_after(next_sqidx[j], st_flush_sqidx)) &&
+                     at_or_after(next_sqidx[j], st_head);
 
       // on equal indices pipe 1 wins the slot
-      write[0][j] = target[0][j] && !drop[0] &&
-                    !(target[1][j] && !first_younger) &&
-                    !(kept[j] && older_in_slot(cap_sqidx[0], slot_sqidx[j]));
-      write[1][j] = target[1][j] && !drop[1] &&
-                    !(target[0][j] && first_younger) &&
-                    !(kept[j] && older_in_slot(cap_sqidx[1], slot_sqidx[j]));
+      next_write[0][j] = next_target[0][j] && !next_drop[0] &&
+                         !(next_target[1][j] && !next_first_younger) &&
+                         !(next_kept[j] && older_in_slot(store_sqidx[0], next_sqidx[j]));
+      next_write[1][j] = next_target[1][j] && !next_drop[1] &&
+                         !(next_target[0][j] && next_first_younger) &&
+                         !(next_kept[j] && older_in_slot(store_sqidx[1], next_sqidx[j]));
+    end
+  end
 
-      // data select from the pair check alone, off the write-enable path, because the loser
-      // of a pair is always dropped and only the winner can write
-      take_second[j] = target[1][j] && !(target[0][j] && first_younger);
+  // scrubbed valid bits and gate enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept <= '0;
+      slot_write <= '0;
+    end else begin
+      kept <= next_kept;
+      slot_write <= next_write[0] | next_write[1];
     end
   end
 
@@ -156,7 +196,7 @@ module stlf_fwd_buf
     if (!rst_n)
       slot_valid <= '0;
     else
-      slot_valid <= kept | write[0] | write[1];
+      slot_valid <= next_valid;
   end
 
   // slot contents behind one clock gate each
@@ -169,19 +209,18 @@ module stlf_fwd_buf
 
     stlf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write[0][j] | write[1][j]),
+      .enable      (slot_write[j]),
       .test_enable (scan_en),
       .gclk        (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
+      sqidx <= write_sqidx[j];
       if (take_second[j]) begin
-        sqidx <= cap_sqidx[1];
         data <= cap_data[1];
         mask <= cap_mask[1];
         offset <= cap_offset[1];
       end else begin
-        sqidx <= cap_sqidx[0];
         data <= cap_data[0];
         mask <= cap_mask[0];
         offset <= cap_offset[0];

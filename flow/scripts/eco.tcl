@@ -102,9 +102,10 @@ foreach pin [get_pins -quiet */CLK] {
   incr swapped [swap_drivers $pin "clock slew at [get_full_name $pin]"]
 }
 
-# setup: threshold-voltage moves only
+# setup: threshold-voltage moves only, up to the margin that the leakage
+# recovery below keeps
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
 
 # hold: the last buffer or delay cell after the launching register, before a
 # failing endpoint, becomes RVT, or else the launching register itself, so
