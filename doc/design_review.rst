@@ -29,9 +29,10 @@ expects the check that the sign-off configuration names for it to fail.
        the write lands, index 22 is reallocated, and a load with tail 23 and
        distance 1 forwards the wrong-path data. The match vector names slot
        22, so the verdict is no replay.
-     - The flush is captured with the store data of its cycle and drops every
-       write of that stage at or after its index. The LSQ sends no data for a
-       flushed store after the flush cycle.
+     - The flush drops every store presented in its own cycle at or after
+       its index. Since release 1.2 the drop is decoded from the flush and
+       store pins in S0, a cycle ahead of the write (F4). The LSQ sends no
+       data for a flushed store after the flush cycle.
      - ``messages_store.m``. Bench run ``flush`` (flush and data in one
        cycle and in consecutive cycles). The testbench's assertion of the LSQ
        rule on its own stimulus. Planted fault
@@ -64,9 +65,8 @@ expects the check that the sign-off configuration names for it to fail.
      - Bench runs ``core_reset`` and ``ring_regs``, which fail with the
        planted fault ``r3_ring_side_ignores_core_ready``; ``ring_reset``
        passes with it. The sign-off crossing check (run ``pass_2_signoff``).
-       The core side's wait for the request to fall after a reset is not
-       reached by any bench run, because the initialization sweep holds
-       core-ready low for longer.
+       Bench run ``core_wait`` reaches the core side's wait for the request
+       to fall after a reset (E3) and also fails with the planted fault.
    * - R4
      - high
      - The data of store 13 arrives four cycles after that of store 45, which
@@ -254,5 +254,121 @@ the reach of one run.
        at 5 MHz, twice, and R3's planted fault now fails there on its own
        first mismatch.
      - Bench run ``core_wait``. Planted fault
-       ``r3_ring_side_ignores_core_ready`` in the ECO configuration of
-       commit ``b26b322``.
+       ``r3_ring_side_ignores_core_ready``, which the sign-off configuration
+       expects to fail ``core_wait``.
+
+Release 1.2
+-----------
+
+Release 1.2 was read against the requirements, *Specification*, *Interface
+and behaviour* and *Verification*: the fold of ECO 1 into the sources (commit
+``032a31b``), the counter events registered ahead of the counters
+(``75d5eef``) and the slot clock gates with an enable from a register
+(``8c3b62c``). The RTL and model of ``032a31b`` are identical, file by file,
+to release 1.1's sources with ECO 1's patch applied. At ``8c3b62c`` the twelve
+bench runs, the four-state run and the sign-off coverage check pass, and the
+sign-off mutant check passes with one survivor (F2). The RTL of ``8c3b62c``
+was also run in lockstep with that of ``032a31b`` on random traffic (three
+seeds of 1,000,000 core cycles with the counters preset near their wrap, and
+200,000 cycles with a counter preset at its wrap in each read's access
+cycle). No difference appeared at the ports, in the slot contents or in any
+counter, taken as its register plus its pending event. Three directed runs
+written with the generator's environment pass on both RTLs against the
+reference model. They cover counter reads and clearing writes with the event
+from three cycles before the access cycle to one after it, the buffer cases
+named below, and a pair of stores for one slot in every slot with the younger
+on each pipe. The lockstep and directed benches are not part of the
+testbench.
+
+The RTL is right in these cases, each reached by the bench runs named: a
+counter read in the cycle after its event is registered returns the event
+(``ring_regs`` and the random runs), a clearing write drops the event
+registered in the cycle before it and the event of its own cycle
+(``ring_regs`` and ``random_a`` to ``random_c``), a flush in the cycle before,
+with or after store data for the same slot (``flush``), two stores for one
+slot in one cycle and a store for a slot whose write of the cycle before is
+still pending (``store_order``), the head passing a store in the cycle after
+its data (``random_a`` and ``random_b``, and in the data cycle itself only the
+directed run), a core reset in force while a slot write is pending
+(``core_reset``), and CONTROL bits 3:2 written while loads are in flight
+(``pipe_off``). With ``scan_en`` raised for single cycles outside shift, both
+RTLs reload the slot registers and then differ at the ports, which the
+interface allows, since ``scan_en`` is 0 in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - The estimate of the path from the ``st*`` pins to ``slot_write``
+       (565 ps, 593 ps with derate) counts no fanout, although each bit of
+       ``st_flush_sqidx`` and ``st_head`` now drives 32 scrub compares and
+       two drop compares, and each bit of ``stp_sqidx`` 32 slot decodes,
+       spread over the buffer. With the two fanout levels and 50 um that
+       release 1.1's S1 estimate counted for its write enables, the path
+       is 565 + 90 + 75 = 730 ps, 767 ps with derate, against the 671 ps
+       that the 470 ps input delay leaves.
+     - Open. Count the fanout in *Specification*, section Port budgets, and
+       time these paths on a placed database of ``8c3b62c``. If they miss,
+       place the ``slot_write`` and ``kept`` registers with their decode at
+       the west end of the buffer band, so that the pins fan out over a short
+       distance and the long wire lies between the register and the gate's
+       enable, which has most of the cycle.
+     - No bench run, because it is a timing question. Not measured: no
+       placed database of ``8c3b62c`` was timed for this review.
+   * - F2
+     - medium
+     - Older store 0x38 on pipe 1 and younger store 0x58 on pipe 0, both
+       for slot 24, in cycle s, with a load on pipe 0 in cycle s whose tail
+       0x59 names 0x58 at distance 1. The RTL writes 0x58 and
+       ``fwd0_bytes`` is 0xff in s+4. The sign-off mutant check draws
+       ``!next_first_younger`` stuck at 1 in slot 24's ``next_write[0]``,
+       which drops 0x58 as well, so ``fwd0_bytes`` is 0 and the load
+       replays in s+6, and every bench run still passes. ``store_order``
+       puts the younger store of its one-cycle pairs on pipe 0 only in the
+       odd slots, so over the twelve runs a younger store written from
+       pipe 0 is reached in 19 slots and one written from pipe 1 in 22.
+     - Open. ``store_order`` needs every slot with the younger store on
+       each pipe, and a load that names it. The testbench and its vectors
+       are locked for this release, so the test is not added. The RTL is
+       right.
+     - No bench run. The directed run of every slot with the younger store
+       on each pipe passes on ``032a31b`` and ``8c3b62c`` and fails with the
+       mutant in slot 24.
+   * - F3
+     - low
+     - A read of a counter whose register holds 0xFFFFFE or 0xFFFFFF while
+       one or two events are pending. The response is the sum in 24 bits
+       (0x000001 for 0xFFFFFF and two loads), as release 1.1 answers from
+       its register. No bench run reaches a wrap, because every counter
+       starts at 0 after a core reset or a clearing write, and ``LOADS``
+       needs about 8.4 million cycles of two loads to wrap, against 7,063 in
+       the longest run.
+     - None in the RTL. A bench run cannot reach the wrap within the
+       bench's time limit, so it stays with the lockstep comparison.
+     - No bench run. The lockstep comparison with ``032a31b`` with the
+       counters preset in both RTLs, in which 150 reads carried a pending
+       event past 0xFFFFFF with equal responses.
+   * - F4
+     - low
+     - R1's fix said that the flush is captured with the store data of its
+       cycle. Since ``8c3b62c`` the flush and head are not captured. The
+       write decode reads the flush, head and store pins in S0, and the drop
+       reaches the write through ``slot_write``.
+     - R1's text corrected.
+     - Bench run ``flush``. Planted fault
+       ``r1_flush_misses_captured_data``, moved to the new decode, which
+       fails ``flush`` at ``8c3b62c``.
+   * - F5
+     - low
+     - *Verification* said that the vectors leave one mutant alive and that
+       it is equivalent (bit 1 of slot 19's index register). The draw at
+       ``8c3b62c`` leaves F2's, which is not.
+     - *Verification*, section Runs, corrected.
+     - Sign-off mutant check at ``8c3b62c``.

@@ -51,7 +51,9 @@ holds a defined value before the ring reset ends.
 Where the specification leaves a choice, the model takes the reading below.
 All readings are kept in one class of the model. The model notes the cycles in
 which one of the first three readings decides an output, and the generator
-lists them for each run. Only ``random_b`` reaches one, the first.
+lists them for each run. ``core_reset`` reaches the third in five cycles, and
+``random_b`` and ``random_c`` in one each. ``random_a`` reaches the first in
+one cycle, and no run reaches the second.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +311,12 @@ All twelve runs together are 56,540 core cycles and take about 1.2 s in
 Verilator at RTL.
 
 Of the mutants drawn by the sign-off check, the vectors leave one alive, and it
-is equivalent. Bit 1 of the index register of slot 19 stuck at 1
-(``u_fwd_buf.g_slot[19].sqidx[1]``) changes nothing, because in functional mode
-(``scan_en`` at 0) a slot register is loaded only with the index of a store
-that targets the slot. For slot 19 these are 19 and 51 at W = 32 and S = 64,
-and both have bit 1 set. The register is not read while the slot is invalid,
-and the read ports use only its wrap bit and idx / W.
+is not equivalent. With ``!next_first_younger`` stuck at 1 in the pipe 0 write
+decode of slot 24 (``u_fwd_buf.next_write``), a store on pipe 0 is dropped
+whenever pipe 1 presents an older store for the same slot in the same cycle.
+``store_order`` puts the younger store of its one-cycle pairs on pipe 0 only in
+the odd slots, and no other run reaches the case in slot 24 (*Design review*,
+F2).
 
 Workload figures
 ----------------
