@@ -10,7 +10,7 @@ HOLD_CELLS_LIMIT := 2300
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells macro-places views handoff signoff signoff-checks
+.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells route-first-iteration route-markers macro-places views handoff signoff signoff-checks
 
 all: test
 
@@ -66,6 +66,20 @@ marker-cells:
 	python3 scripts/route_markers.py --report $(MARKER_REPORT) --centres build/markers/centres.txt
 	MARKER_ODB=$(MARKER_ODB) MARKER_CENTRES=build/markers/centres.txt MARKER_LAYER=$(MARKER_LAYER) \
 	  openroad -no_init -exit scripts/marker_cells.tcl
+
+# markers of the first detailed-route iteration by type, layer and region: the east
+# column of match-vector captures, the west edge of store captures, the SRAM
+# row, the band below the north edge and the middle (die coordinates in um)
+ROUTE_MARKERS_REPORT ?= build/markers/first_iteration.rpt
+route-first-iteration:
+	mkdir -p build/markers
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/first_iteration.tcl RUN_LOG_NAME_STEM=first_iteration \
+	  FIRST_ITERATION_REPORT=$(abspath build/markers/first_iteration.rpt)
+
+route-markers:
+	python3 scripts/route_markers.py --report $(ROUTE_MARKERS_REPORT) --edge 205 \
+	  --region east:205,0,218.16,109.08 --region west:0,0,15,109.08 --region sram_row:15,0,205,45 \
+	  --region north:15,85,205,109.08 --region middle:15,45,205,85
 
 # placed position and orientation of each macro, for the bank map
 MACRO_ODB ?= $(FLOW_RESULTS)/6_final.odb

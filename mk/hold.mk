@@ -31,3 +31,16 @@ hold-cells-bad:
 	grep -q '^HOLD FAIL: database .*/missing.odb is missing' $(FLOW_LOGS)/hold_cells_bad_missing.log
 	! $(HOLD) RUN_LOG_NAME_STEM=hold_cells_bad_none HOLD_CELLS_ODB=$(abspath $(HOLD_PLACED_ODB))
 	grep -q '^HOLD FAIL: 0 hold cells found, at least 1 expected' $(FLOW_LOGS)/hold_cells_bad_none.log
+
+# leakage at TT and the threshold-voltage mix of a database, such as the routed
+# one before the repair stage (5_3_fillcell.odb) and the final one
+LEAKAGE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LEAKAGE_TT_LIBS = $$(TC_NLDM_LIB_FILES) $(KIT_LIB)/fakeram_256x64.lib \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: leakage
+leakage:
+	$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=1,$(ORFS)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/leakage.tcl \
+	  RUN_LOG_NAME_STEM=leakage_$(basename $(notdir $(LEAKAGE_ODB))) CORNERS=TC 'TC_LIB_FILES=$(LEAKAGE_TT_LIBS)' \
+	  LEAKAGE_ODB=$(abspath $(LEAKAGE_ODB))

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--boxes", help="append marker boxes (1 um squares, database units of 1 nm) to this file")
     parser.add_argument("--edge", type=float, help="x in um from which markers count as the east strip")
     parser.add_argument("--centres", help="write each marker's layer and centre in um to this file")
+    parser.add_argument("--region", action="append", default=[], metavar="NAME:X1,Y1,X2,Y2",
+                        help="count markers whose centre lies in this box (um); the first box that holds one counts it")
     args = parser.parse_args()
 
     markers = read_markers(args.report)
@@ -53,6 +55,23 @@ def main():
     for (bx, by), count in bins.most_common(12):
         print(f"BIN x {bx * args.bin:.0f}-{(bx + 1) * args.bin:.0f} y {by * args.bin:.0f}-{(by + 1) * args.bin:.0f} {count}")
     print(f"BINS with markers {len(bins)}, half of the markers in the {top_share(bins, 0.5)} fullest")
+
+    by_layer = collections.Counter(layer for _, layer, *_ in markers)
+    for layer, count in sorted(by_layer.items()):
+        print(f"LAYER {layer:<4} {count}")
+
+    if args.region:
+        regions = [parse_region(text) for text in args.region]
+        counts = collections.Counter()
+        layers = collections.defaultdict(collections.Counter)
+        for _, layer, x1, y1, x2, y2 in markers:
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            name = next((name for name, box in regions if box[0] <= x < box[2] and box[1] <= y < box[3]), "elsewhere")
+            counts[name] += 1
+            layers[name][layer] += 1
+        for name in [name for name, _ in regions] + ["elsewhere"]:
+            top = ", ".join(f"{layer} {count}" for layer, count in layers[name].most_common(3))
+            print(f"REGION {name:<12} {counts[name]:>6} ({100.0 * counts[name] / len(markers):.1f}%) {top}")
     if args.edge is not None:
         east = sum(1 for _, _, x1, _, x2, _ in markers if (x1 + x2) / 2 >= args.edge)
         print(f"EAST x >= {args.edge:g} um: {east} ({100.0 * east / len(markers):.1f}%)")
@@ -67,6 +86,17 @@ def main():
             for _, _, x1, y1, x2, y2 in markers:
                 cx, cy = int((x1 + x2) * 500), int((y1 + y2) * 500)
                 handle.write(f"marker {cx - 500} {cy - 500} {cx + 500} {cy + 500}\n")
+
+
+def parse_region(text):
+    name, _, box = text.partition(":")
+    try:
+        x1, y1, x2, y2 = (float(value) for value in box.split(","))
+    except ValueError:
+        sys.exit(f"route_markers: a region is NAME:X1,Y1,X2,Y2, not {text}")
+    if not name or x2 <= x1 or y2 <= y1:
+        sys.exit(f"route_markers: empty region {text}")
+    return name, (x1, y1, x2, y2)
 
 
 def top_share(bins, share):

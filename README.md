@@ -34,7 +34,7 @@ release 1.1 figure and cause.
 |---|---|---|---|
 | 1.0 | `707e221` | The first implementation | `make signoff` from an empty build folder (run `pass_5`): SIGNOFF PASS, 31 passed, and `signoff run --release` passed (`pass_5_release`) |
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
-| 1.2 | main | ECO 1 in the RTL; counter events registered; hold, area and leakage recovery | not yet built to its end |
+| 1.2 | main | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; hold, area and leakage recovery | not yet built to its end |
 
 Both earlier releases rebuild from their commits with `make signoff` on a
 fresh clone whose `build` is an empty folder; their run records stay in
@@ -51,6 +51,14 @@ Release 1.2's changes so far:
   decodes them, and a counter read adds the pending event (*Specification*,
   section Pipeline). Release 1.1's worst setup path at SS (+17.1 ps) ran
   from `u_lookup1.l3_src_sel[34]` into the increment of a counter.
+- Each slot clock gate takes its enable from a register: the write decode
+  runs a cycle earlier on the store, flush and head pins (*Specification*,
+  section Clock-gate enables). Release 1.1's second worst setup check at SS
+  (+38.2 ps) was a gate's enable, whose clock led the launch by 181 ps.
+- Scan chains are stitched again after the clock tree, by clock leaf, so that
+  a link crosses leaves only where a chain must (*Integration notes*). On
+  release 1.1's placement that took the hold cells at global route from
+  4,070 to 1,692.
 - Hold cells are counted by the endpoint class that they serve
   (`make hold-cells`). Release 1.1 has 4,070: 2,383 on scan links that cross
   clock leaves, 1,551 behind the `ld*`, `st*`, `mv*`, `ring_*` and `scan_in`
