@@ -70,6 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Leaf nets whose sinks spread wider than this (half-perimeter, um) are split
 # after the tree is built, a copy of their buffer driving the far half.
 export CTS_LEAF_SPAN = 30
+# Leaf buffers are then sized down while their sinks' estimated slew at SS
+# stays within this (ps); the routed slew at TT reads about a sixth lower.
+export CTS_LEAF_SLEW = 45
 export HOLD_SLACK_MARGIN = 10
 
 # Repair after the tree aims for 20 ps past zero, since the routed wires take

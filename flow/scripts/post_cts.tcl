@@ -176,6 +176,54 @@ estimate_parasitics -placement
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Each leaf buffer takes the smallest size whose sinks' estimated slew at SS
+# stays within CTS_LEAF_SLEW. With a BUFx12 on every leaf, 1,184 of them
+# driving five to a dozen sinks each, the tree took 3.7 mW at TT and the routed
+# clock-pin slew was 24.8 ps against the limit of 60 ps.
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# power before and after, estimated at SS
+report_power -scene [lindex $::env(CORNERS) 0]
+set resized [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  foreach size [list BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L $original] {
+    replace_cell [$inst getName] $size
+    if {$size eq $original || [sink_slew $net] <= $::env(CTS_LEAF_SLEW)} {
+      dict incr resized $size
+      break
+    }
+  }
+}
+utl::info FLW 920 "Clock tree: leaf buffers by size: $resized."
+estimate_parasitics -placement
+report_power -scene [lindex $::env(CORNERS) 0]
+
 source [file join [file dirname [info script]] delay_cells.tcl]
 repair_timing_helper
 detailed_placement

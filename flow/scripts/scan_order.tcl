@@ -253,7 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net $next
   }
   if {$head eq ""} {
-    utl::error FLW 913 "Scan chain $chain: no scan flop behind scan_in\[$chain\]."
+    utl::error FLW 916 "Scan chain $chain: no scan flop behind scan_in\[$chain\]."
   }
   lappend heads $head
 
@@ -268,7 +268,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$tail getNet]
   }
   if {$tail eq ""} {
-    utl::error FLW 915 "Scan chain $chain: scan_out\[$chain\] has no buffer."
+    utl::error FLW 918 "Scan chain $chain: scan_out\[$chain\] has no buffer."
   }
   lappend tails $tail
 }
@@ -287,7 +287,7 @@ foreach inst [$block getInsts] {
     set path [tree_path [$inst findITerm CLK]]
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock ni {core_clk ring_clk}} {
-      utl::error FLW 914 "Scan flop [$inst getName] is clocked by '$clock', expected core_clk or ring_clk."
+      utl::error FLW 917 "Scan flop [$inst getName] is clocked by '$clock', expected core_clk or ring_clk."
     }
     dict set leaf_clock $leaf $clock
     dict set trees $leaf $path
