@@ -394,3 +394,25 @@ otherwise. A dash means that the stage was not reached.
      - -
      - -
      - ``function_signoff.rst``
+   * - ``hold_census``
+     - ``3558e83``, ``make hold-cells`` on release 1.1's final database of ``pass_7``
+     - hold cells by endpoint class
+     - 58,952 placed
+     - -
+     - -
+     - +5.3 at FF
+     - -
+     - -
+     - 7,414.1
+     - ``hold_census.rst``
+   * - ``pass_8``
+     - ``8c3b62c``, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off: SIGNOFF FAIL on ``power_mw`` (42.90 mW) and two stale pending rows; ``rebuilt`` and ``record`` open; own checks passed
+     - 55,917 placed
+     - +48.1 (extracted)
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,088.8
+     - ``pass_8.rst``

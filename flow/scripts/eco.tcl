@@ -102,10 +102,34 @@ foreach pin [get_pins -quiet */CLK] {
   incr swapped [swap_drivers $pin "clock slew at [get_full_name $pin]"]
 }
 
-# setup: threshold-voltage moves only, up to the margin that the leakage
-# recovery below keeps
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
+# setup: the data cells of each path under the margin that the leakage
+# recovery below keeps become SLVT, a round at a time. repair_timing's own
+# threshold-voltage move stopped this stage with signal 11 in the global
+# router's callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) on
+# pass_9's routed database, while the same swap made here passed.
+for {set round 0} {$round < 4} {incr round} {
+  sta::delays_invalid
+  set moved 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set net [[$inst findITerm [regsub {.*/} [get_full_name $pin] ""]] getNet]
+      if {($net ne "NULL" && [$net getSigType] eq "CLOCK") || [string match hold* [$inst getName]] ||
+          [string match HB* [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr moved [swap $inst SL "setup at [get_full_name [$path pin]]"]
+    }
+  }
+  incr swapped $moved
+  if {$moved == 0} {
+    break
+  }
+}
 
 # hold: the last buffer or delay cell after the launching register, before a
 # failing endpoint, becomes RVT, or else the launching register itself, so
