@@ -165,8 +165,9 @@ floorplan (die coordinates):
 The commonest are M2 end-of-line keep-outs (4,515) and rechecks (2,539). The
 east strip of ``mv*`` captures, which release 1.0's hold buffers had filled
 to 97 to 99% in its fullest bins (``pass_1_route``), now holds 5.6% of the
-markers, and half of all markers lie in 140 of the 602 bins of 5 um that hold
-any, in the buffer band and the lookup logic above the SRAMs. No per-region
+markers. Half of all markers lie in 140 of the 602 bins of 5 um that hold
+any, and the fullest bins (101 to 114 markers each) lie at x 35 to 100 um and
+y 70 to 85 um, in the west half of the middle region. No per-region
 figure exists for release 1.0's first iteration.
 
 Power
