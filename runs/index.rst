@@ -416,3 +416,14 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 7 iterations
      - 7,088.8
      - ``pass_8.rst``
+   * - ``pass_9``
+     - ``0f61cc5`` (clock leaves sized down), routed repair at ``3eeb4de``; ``make signoff`` on ``pass_8``'s copied flow folder, then ``make handoff`` and ``signoff run --record``
+     - sign-off: three stale pending rows, ``rebuilt`` and ``record`` open, all else passed; own checks passed; with the renewed views and empty pending list SIGNOFF PASS (30 passed)
+     - 55,905 placed
+     - +51.9 (extracted)
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,003.8
+     - ``pass_9.rst``

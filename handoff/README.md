@@ -5,10 +5,11 @@ routed database and the sign-off parasitics, and copied here by `make
 handoff`. Do not edit. Every sign-off run rebuilds them and compares them with
 these copies.
 
-The files in this folder are the views of release 1.0 until release 1.2's,
-built from its own routed database, replace them. The views of releases 1.0
-and 1.1 are committed at their commits (`707e221` and `b26b322`), where `make
-signoff` rebuilds and compares them.
+The files in this folder are the views of release 1.2, from the routed
+database of run `pass_9`. Its abstract, pin order and constraints are byte for
+byte those of release 1.0, and only the two Liberty views changed. The views
+of releases 1.0 and 1.1 are committed at their commits (`707e221` and
+`b26b322`), where `make signoff` rebuilds and compares them.
 
 | File | View |
 |---|---|
