@@ -314,14 +314,12 @@ interface allows, since ``scan_en`` is 0 in functional mode.
        release 1.1's S1 estimate counted for its write enables, the path
        is 565 + 90 + 75 = 730 ps, 767 ps with derate, against the 671 ps
        that the 470 ps input delay leaves.
-     - Open. Count the fanout in *Specification*, section Port budgets, and
-       time these paths on a placed database of ``8c3b62c``. If they miss,
-       place the ``slot_write`` and ``kept`` registers with their decode at
-       the west end of the buffer band, so that the pins fan out over a short
-       distance and the long wire lies between the register and the gate's
-       enable, which has most of the cycle.
-     - No bench run, because it is a timing question. Not measured: no
-       placed database of ``8c3b62c`` was timed for this review.
+     - The fanout is counted in *Specification*, section Port budgets
+       (730 ps, 767 ps with derate). The routed paths meet: from
+       ``st1_sqidx[1]`` to ``slot_write[8]`` +52.4 ps at SS in run
+       ``pass_8``, and none of them among the five worst in ``pass_9``
+       (worst +51.9 ps elsewhere). No RTL change.
+     - Runs ``pass_8`` and ``pass_9``, ``make worst-paths``.
    * - F2
      - medium
      - Older store 0x38 on pipe 1 and younger store 0x58 on pipe 0, both

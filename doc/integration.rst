@@ -150,11 +150,14 @@ Clocks and resets
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
-own tree against it. In the sign-off run of ``pass_5`` the mean arrival of
-``core_clk`` at the registers was 300.0 ps at SS, 215.9 ps at TT and 168.8 ps
-at FF, and the registers on port paths stood near that mean at SS (skew 38.8
-ps, port skew 22.6 ps against the 58.8 ps window). ``ring_clk`` arrives at
-77.5 ps at SS. The clock-pin slew is at most 29.0 ps at TT.
+own tree against it. In the sign-off run of ``pass_9`` the mean arrival of
+``core_clk`` at the registers was 297.8 ps at SS, 213.0 ps at TT and 165.8 ps
+at FF, and the registers on port paths stood near that mean at SS (skew 54.5
+ps, port skew 33.3 ps against the 58.8 ps window). ``ring_clk`` arrives at
+73.5 ps at SS. The clock-pin slew is at most 31.3 ps at TT. The tree is built
+of ``BUFx12``, and each leaf buffer is then sized down to the smallest of
+``BUFx6f``, ``BUFx8`` and ``BUFx10`` that keeps its sinks' estimated slew at
+SS within 45 ps (953 ``BUFx6f`` and 8 ``BUFx8`` in ``pass_9``).
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
@@ -239,8 +242,10 @@ Releases 1.0 and 1.1 were built with the first stitch only. In release 1.0
 chains 0 to 15 hold 369 or 370 flops each and chain 16 holds 122 (6,038 in
 all). Release 1.1 has the two flops of CONTROL bits 3:2 in chain 8, which
 holds 371 flops (6,040 in all). The chains of releases 1.0 and 1.1 are rebuilt
-by ``make signoff`` at their commits. Release 1.2's figures are given in the
-README once its run is recorded.
+by ``make signoff`` at their commits. Release 1.2 has 5,947 scan flops, since
+synthesis drops the low index bits of the slots: chains 0 to 14 hold 364
+flops each, chain 15 holds 365 and chain 16 holds 122 (run ``pass_9``). Of
+5,930 links, 937 cross clock leaves, and 89 of them carry a hold cell.
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge
@@ -264,9 +269,9 @@ The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
 gate's test enable. Its delay at SS and FF is measured on the final routed
 database with extracted parasitics by ``make scan-enable-report``, which fails
 when the latest arrival from the port plus the slew and the setup of a pin
-exceeds five cycles (5,880 ps). On the routed database of ``pass_5`` with the
-sign-off parasitics, the latest arrival was 1,123.8 ps at SS (681.6 ps at FF)
-with a worst slew of 259.5 ps, 4,539 ps inside the budget, over 6,070 pins.
+exceeds five cycles (5,880 ps). On the routed database of ``pass_9`` with the
+sign-off parasitics, the latest arrival was 1,066.7 ps at SS (616.8 ps at FF)
+with a worst slew of 279.5 ps, 4,613 ps inside the budget, over 5,979 pins.
 
 Power
 -----
@@ -281,7 +286,7 @@ SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
 core's total limit after the block's 3%.
 
-The sign-off run of ``pass_5`` measured, at TT on the sustained workload
+The sign-off run of ``pass_9`` measured, at TT on the sustained workload
 (``workload`` bench run) with the routed parasitics:
 
 .. list-table::
@@ -291,13 +296,13 @@ The sign-off run of ``pass_5`` measured, at TT on the sustained workload
    * - Figure
      - Value
    * - Total power
-     - 42.66 mW
+     - 42.10 mW
    * - SRAMs (eight macros)
-     - 29.10 mW
+     - 29.11 mW
    * - Clock network
-     - 3.68 mW
+     - 2.92 mW
    * - Leakage
-     - 1.15 mW
+     - 1.10 mW
    * - Static drop, worst rail
      - 0.71% (4.97 mV) of the 3% limit
 
@@ -356,9 +361,10 @@ Hand-off views
 --------------
 
 Release 1.2's views are built by ``make views`` from its own routed database,
-copied by ``make handoff`` and committed in ``handoff/``, where they replace
-release 1.0's. The timing
-views come from the sign-off run's parasitics, one corner to a session and
+copied by ``make handoff`` and committed in ``handoff/``. Those committed are
+from the routed database of ``pass_9``, whose LEF, pin order and SDC are byte
+for byte release 1.0's, so only the Liberty views changed. The timing views
+come from the sign-off run's parasitics, one corner to a session and
 without a driving cell on the clock port. Every sign-off run rebuilds the LEF,
 Liberty files, pin order and SDC of each mode and compares them with the
 committed ones. The SS and FF parasitics are the same file, because the kit
@@ -411,19 +417,18 @@ For release 1.0, ``make signoff`` from an empty build folder on its commit
 with the project's own checks, and the release runs on its result passed on
 both (``pass_7_release``, ``pass_7_release_eco1``).
 
-Release 1.2 has not yet been signed off. The sign-off pending list names what
-it must still meet: the cell area, power and setup goals and the hold-cell
-count, which release 1.1's figures miss, the Liberty views, which are renewed
-from its routed database, and the recorded figures. Release 1.2's figures are
-given in the README once its run is recorded.
+For release 1.2, run ``pass_9`` passed every check and goal and the project's
+own checks, and its views and figures are committed. The run that signs it
+off is ``make signoff`` from an empty build folder on the commit that holds
+them, with the release run on its result; the README says whether it has
+been recorded. The pending list is empty.
 
-These items stay open at the databases of releases 1.0 and 1.1, and none of
-them fails a check there:
+These items stay open, and none of them fails a check:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
   against the ``core_clk`` rule of the Scan section.
-- Hold at FF is held by 5.2 ps and setup at SS by 17.5 ps in release 1.0
-  (5.3 ps and 17.1 ps in release 1.1). Routed repairs are limited to
-  threshold-voltage swaps.
+- Hold at FF is held by 1.1 ps and setup at SS by 51.9 ps in release 1.2
+  (5.2 ps and 17.5 ps in release 1.0, 5.3 ps and 17.1 ps in release 1.1).
+  Routed repairs are limited to threshold-voltage swaps.

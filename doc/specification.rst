@@ -265,7 +265,7 @@ fit that less the 35 ps uncertainty.
      - 470 ps
      - 706 ps
      - 671 ps
-     - 593 ps
+     - 767 ps
    * - ``mv*`` pin to M0 register
      - 765 ps
      - 411 ps
@@ -296,9 +296,14 @@ arrival.
 
 The store, flush and head pins also feed the write decode of the next cycle
 (section Clock-gate enables). Its path is an input buffer, 100 um of wire into
-the buffer, a 7-bit compare of 4 levels, the flush, head and pair conditions
-of 3 levels and the setup of the enable register (45 + 150 + 180 + 135 + 55 =
-565 ps, 593 ps with derate).
+the buffer, a fanout of 2 levels and 50 um to the 32 slot decodes, a 7-bit
+compare of 4 levels, the flush, head and pair conditions of 3 levels and the
+setup of the enable register (45 + 150 + 90 + 75 + 180 + 135 + 55 = 730 ps,
+767 ps with derate). The estimate exceeds the 671 ps that the port leaves,
+but the routed path from ``st1_sqidx[1]`` to ``slot_write[8]`` had +52.4 ps
+at SS in run ``pass_8``, so the estimate's levels are pessimistic. The
+largest stages of that path were the input's hold cell (90.3 ps), a buffer
+(63.9 ps) and an AND3 (48.8 ps).
 
 Internal stages
 ~~~~~~~~~~~~~~~
