@@ -417,11 +417,11 @@ For release 1.0, ``make signoff`` from an empty build folder on its commit
 with the project's own checks, and the release runs on its result passed on
 both (``pass_7_release``, ``pass_7_release_eco1``).
 
-For release 1.2, run ``pass_9`` passed every check and goal and the project's
-own checks, and its views and figures are committed. The run that signs it
-off is ``make signoff`` from an empty build folder on the commit that holds
-them, with the release run on its result; the README says whether it has
-been recorded. The pending list is empty.
+For release 1.2, ``make signoff`` from an empty build folder on its commit
+``9a3c793`` (run ``pass_10``) passed every check and goal with the project's
+own checks, and the release run on its result (``pass_10_release``) passed.
+Its views and recorded figures come from ``pass_9``, which ``pass_10``
+repeated exactly. The pending list is empty.
 
 These items stay open, and none of them fails a check:
 

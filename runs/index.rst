@@ -427,3 +427,25 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 7 iterations
      - 7,003.8
      - ``pass_9.rst``
+   * - ``pass_10``
+     - ``9a3c793``, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off: SIGNOFF PASS, 31 passed; own checks passed; 1 hour 42 minutes
+     - 55,905 placed
+     - +51.9 (extracted)
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,003.8
+     - ``pass_10.rst``
+   * - ``pass_10_release``
+     - ``9a3c793``, ``signoff run --release`` on the build of ``pass_10``
+     - sign-off with the release bars: SIGNOFF PASS, 31 passed, record 22 of 22
+     - 55,905 placed
+     - +51.9 (extracted)
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0
+     - 7,003.8
+     - ``pass_10.rst``

@@ -25,22 +25,22 @@ design's average density.*
 
 ## Status
 
-**Release 1.1, commit `b26b322`, is the signed-off release.** Release 1.2's
-sources, hand-off views and recorded figures are on main, and its build
-`pass_9` passed every sign-off check, the goals and the project's own checks
-(below). Its open item is the run that the release needs: one `make signoff`
-on a fresh clone of main with an empty build folder that gives SIGNOFF PASS,
-then `signoff run --release` on it. `pass_9` could not give it, because its
-verdict came before its own Liberty views and figures were committed. Until
-that run is recorded, release 1.2 is not signed off. `tb/pending` is empty.
+**Release 1.2, commit `9a3c793`, is the signed-off release.** `make signoff`
+on a fresh clone of that commit with an empty build folder (run `pass_10`)
+gave `SIGNOFF PASS milarite_stlf: 31 passed`, the locked goals included, and
+the project's own checks passed, 1 hour 42 minutes from the start.
+`signoff run --release` on its build passed too (`pass_10_release`, 31
+passed, record 22 of 22). `tb/pending` is empty. Later commits change only
+documents and records. Release 1.1 (`b26b322`) was the signed-off release
+before it.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
 | 1.0 | `707e221` | The first implementation | `make signoff` from an empty build folder (run `pass_5`): SIGNOFF PASS, 31 passed, and `signoff run --release` passed (`pass_5_release`) |
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
-| 1.2 | main | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `pass_9` (commits `0f61cc5` and `3eeb4de`): every check and goal passed, own checks passed; views and `runs/signoff.csv` renewed from it. The clean-checkout release run is open |
+| 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
 
-Both earlier releases rebuild from their commits with `make signoff` on a
+Every release rebuilds from its commit with `make signoff` on a
 fresh clone whose `build` is an empty folder; their run records stay in
 `runs/`. ECO 1's patch, its layout stage and its sign-off configuration
 live at `b26b322` and left main when the RTL took the change.
@@ -76,8 +76,8 @@ What release 1.2 changed:
 - The flow's cleanups: the clock-tree hook lost an unused variable and
   estimates once, and the routed repair's duplicate loops were merged.
 
-Figures of release 1.2 (`pass_9`'s sign-off run) beside release 1.1's (the ECO
-sign-off of `pass_7`):
+Figures of release 1.2 (the sign-off runs of `pass_9` and `pass_10`, which gave
+the same figures) beside release 1.1's (the ECO sign-off of `pass_7`):
 
 | Target | Limit | Release 1.1 (`pass_7`) | Release 1.2 (`pass_9`) |
 |---|---|---|---|
@@ -96,15 +96,14 @@ sign-off of `pass_7`):
 | Static IR drop | 3% per rail | 0.71% | 0.71% |
 | Routing, DRC, LVS | clean | clean | clean |
 | SLVT share | at most 35% | 6.19% of the final netlist's cells | 0.07% of the final netlist's cells |
-| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,763 (release 1.0), 51 min | 17,187, 55 min |
+| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,763 (release 1.0), 51 min | 17,187, 51 min (`pass_10`) |
 | Wire length | - | 491,804 um | 494,854 um |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um, 58.4% placed | 218.16 x 109.08 um, 56.6% placed |
 | Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches |
 
-`pass_8` (commit `8c3b62c`, a fresh clone with an empty build folder) took
-1 hour 49 minutes from the start to the end of the own checks, 57 minutes of
-it in the detailed route.
+`pass_10` took 1 hour 42 minutes from the empty folder to the end of the own
+checks, 51 minutes of it in the detailed route (7 iterations on 12 threads).
 
 CI on a clean clone with an empty HOME passed all six steps at `59b5bfa` in
 8 minutes 12 seconds.
