@@ -105,8 +105,8 @@ the same figures) beside release 1.1's (the ECO sign-off of `pass_7`):
 `pass_10` took 1 hour 42 minutes from the empty folder to the end of the own
 checks, 51 minutes of it in the detailed route (7 iterations on 12 threads).
 
-CI on a clean clone with an empty HOME passed all six steps at `59b5bfa` in
-8 minutes 12 seconds.
+CI on a clean clone with an empty HOME passed all six steps at `d1e9f0e` in
+8 minutes 2 seconds.
 
 Known weaknesses (none of them fails a check):
 
