@@ -49,6 +49,35 @@ Own checks inside ``make signoff``
    floorplan check passed: .../6_final.odb
    HOLD PASS: 1060 cells, maximum 2300
 
+Hold cells of the final netlist by the endpoints they serve (``make
+hold-cells`` inside the own checks, timed at FF on the sign-off FF.spef),
+beside release 1.1's from ``hold_census``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Release 1.2
+   * - SRAM address, write data, write enable
+     - 2, 69, 4
+     - 5, 77, 3
+   * - Input capture, ``ld*``, ``st*``, ``mv*``
+     - 243, 293, 1,015
+     - 125, 157, 569
+   * - Input capture, ``ring_*``, ``core_rst_n``, ``scan_in``
+     - 25, 1, 24
+     - 24, 1, 11
+   * - Scan links in shift mode
+     - 2,383
+     - 83
+   * - Other
+     - 11
+     - 5
+   * - Total
+     - 4,070
+     - 1,060
+
 Release run
 -----------
 
