@@ -130,9 +130,10 @@ Known weaknesses (none of them fails a check):
 - The `core_wait` run reaches the core side's wait for the ring request to
   fall after a reset only with the ring clock at 5 MHz, below the port
   table's 100 MHz (finding E3 in *Design review*).
-- No bench run reaches a counter's wrap (finding F3), and the pin-to-enable
-  estimate of the slot gates counted no fanout (F1); the routed path meets
-  with +52.4 ps in `pass_8`.
+- No bench run reaches a counter's wrap (finding F3). The pin-to-enable
+  estimate of the slot gates, which first counted no fanout (F1), now gives
+  767 ps against the 671 ps that the port leaves, while the routed path
+  meets with +52.4 ps in `pass_8`.
 - Where both pipes run the same loads, a pipe that is off keeps the shared
   ways at confidence 0 through training rule 1, and the other pipe forwards
   fewer of those loads until they stop sharing them (finding E1, seen in the
