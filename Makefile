@@ -10,7 +10,7 @@ HOLD_CELLS_LIMIT := 2300
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all test lock ci clean shape-check vt-check picture census marker-cells route-first-iteration route-markers macro-places views handoff signoff signoff-checks
+.PHONY: all test lock ci clean shape-check vt-check picture census setup-census marker-cells route-first-iteration route-markers macro-places views handoff signoff signoff-checks
 
 all: test
 
@@ -56,6 +56,18 @@ picture: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(PICTURE_ODB)),place)
 CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 census:
 	CENSUS_ODB=$(CENSUS_ODB) openroad -no_init -exit scripts/bin_census.tcl
+
+# setup census in functional mode at SS: failing endpoints by class, with the
+# depth and wire of each class's worst path, and the SLVT share that closing
+# each class by threshold voltage alone takes (measured by swapping), by
+# default on the global route at the implemented grade
+SETUP_CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+SETUP_CENSUS_OUT ?= build/census/setup_$(basename $(notdir $(SETUP_CENSUS_ODB))).csv
+setup-census:
+	mkdir -p $(dir $(SETUP_CENSUS_OUT))
+	$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=4,$(ORFS)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/setup_census.tcl \
+	  RUN_LOG_NAME_STEM=setup_census CORNERS=WC CENSUS_ODB=$(abspath $(SETUP_CENSUS_ODB)) \
+	  CENSUS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc CENSUS_OUT=$(abspath $(SETUP_CENSUS_OUT))
 
 # router markers of one layer by the master of the cell under them
 MARKER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb

@@ -10,6 +10,9 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/stlf_pkg.sv \
                        $(filter-out %/stlf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+# The flow implements the 1 GHz grade; the same layout signs off at 850 MHz
+# (1176 ps) as well, and the SDC reads the period from here.
+export CORE_PERIOD_PS ?= 1000
 export FLOW_SDC = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 
@@ -38,7 +41,7 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # floorplan: outline, macro row, keep-outs and pins come from flow/floorplan.py
 FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/flow/floorplan

@@ -1,5 +1,13 @@
 # times in ps, loads in fF
 
+# The core clock's functional period, in ps (1176 for 850 MHz, 1000 for 1 GHz),
+# bounds the crossings as in functional mode; each sign-off configuration's
+# mode and the flow set it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "shift.sdc: CORE_PERIOD_PS (the core clock's functional period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks, both shifting at 100 MHz
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -53,7 +61,7 @@ set_output_delay {*}$ring_io -min 0 $ring_outputs
 # The clocks stay asynchronous in shift and the handshake still carries every
 # functional crossing, so the bound and the missing hold check are as in
 # functional mode. No scan chain crosses between the clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

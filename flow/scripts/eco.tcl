@@ -66,6 +66,27 @@ proc swap {inst flavour reason} {
   return 1
 }
 
+# the output pins of a path's cells with their database instances, from the
+# endpoint back to the start; ports and input pins are left out
+proc path_outputs {path} {
+  set pins [[$path path] pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path pin]]} {
+    set pins [lreverse $pins]
+  }
+  set outputs {}
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    lappend outputs [list $pin [sta::sta_to_db_inst $cell]]
+  }
+  return $outputs
+}
+
 # the cells that drive a pin's net become SLVT
 proc swap_drivers {pin reason} {
   set count 0
@@ -111,12 +132,8 @@ for {set round 0} {$round < 4} {incr round} {
   sta::delays_invalid
   set moved 0
   foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
-    foreach pin [[$path path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
+    foreach output [path_outputs $path] {
+      lassign $output pin inst
       set net [[$inst findITerm [regsub {.*/} [get_full_name $pin] ""]] getNet]
       if {($net ne "NULL" && [$net getSigType] eq "CLOCK") || [string match hold* [$inst getName]] ||
           [string match HB* [[$inst getMaster] getName]]} {
@@ -140,18 +157,9 @@ set scene [sta::find_scene [lindex $::env(CORNERS) end]]
 set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 for {set round 0} {$round < 4 && [sta::worst_slack_scene $scene min] < $margin} {incr round} {
   foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
-    # pins from the endpoint back to the clock source
-    set pins [[$path path] pins]
-    if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path pin]]} {
-      set pins [lreverse $pins]
-    }
-    set pins [lrange $pins 1 end]
-    foreach pin $pins {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
+    # cells from the endpoint back to the clock source
+    foreach output [path_outputs $path] {
+      lassign $output pin inst
       if {[regexp {^(DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
         break
       }

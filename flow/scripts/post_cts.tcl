@@ -139,25 +139,30 @@ proc split_leaf {buffer limit moved} {
   return [expr {1 + [split_leaf $buffer $limit 1] + [split_leaf $copy $limit 1]}]
 }
 
-set limit [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
-set ::split_count 0
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      set leaf 0
-      break
+# the tree's leaf buffers: clock buffers that drive no other clock buffer
+proc leaf_buffers {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
     }
   }
-  if {$leaf} {
-    lappend leaves $inst
-  }
+  return $leaves
 }
+
+set limit [expr {$::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+set ::split_count 0
+set leaves [leaf_buffers $block]
 set added 0
 foreach buffer $leaves {
   incr added [split_leaf $buffer $limit 0]
@@ -196,21 +201,8 @@ proc sink_slew {net} {
 # power before and after, estimated at SS
 report_power -scene [lindex $::env(CORNERS) 0]
 set resized [dict create]
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
+foreach inst [leaf_buffers $block] {
   set net [[$inst findITerm Y] getNet]
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      set leaf 0
-      break
-    }
-  }
-  if {!$leaf} {
-    continue
-  }
   set original [[$inst getMaster] getName]
   foreach size [list BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L $original] {
     replace_cell [$inst getName] $size

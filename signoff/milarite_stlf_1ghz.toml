@@ -1,0 +1,22 @@
+# the 1 GHz grade: the same build as signoff/milarite_stlf.toml, whose layout
+# the flow implements at this grade
+include = ["signoff/milarite_stlf_1ghz.limits.toml", "signoff/milarite_stlf_common.toml"]
+name = "milarite_stlf_1ghz"
+design = "design.json"
+patience = 3
+
+[vars]
+stage = "6_final"
+variant = "base"
+
+# Both modes read the core clock's period in ps; the core port budgets are its
+# shares in the SDC.
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
