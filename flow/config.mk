@@ -99,10 +99,12 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) FILLERxp5_ASAP7_75t_R FILLER_
 # extraction move the fast corner's delays by a few ps.
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW_SS = 80
-# Setup at the slow corner is repaired up to this much, and SLVT cells go back
-# to LVT where it keeps this much: the +30 ps goal of the sign-off
-# configuration with 10 ps for the difference between this stage's extraction
-# and sign-off's
+# Setup at the slow corner, at the implemented 1 GHz, is repaired up to this
+# much, and SLVT cells go back to LVT where it keeps this much: the +30 ps goal
+# of both grades' sign-off configurations with 10 ps for the difference between
+# this stage's extraction and sign-off's. Release 1.2 recovered at 850 MHz and
+# so took back the SLVT cells that 1 GHz needs (its routed database missed
+# 1 GHz by 124 ps with 0.07% SLVT).
 export ECO_SETUP_MARGIN = 40
 export ECO_RECOVER_MARGIN = 40
 

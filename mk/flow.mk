@@ -116,12 +116,14 @@ ci-place: $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift \
 	  CI_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CI_SDC=$(PROJECT_DIR)/flow/constraints/shift.sdc SIGNOFF_MODE=shift
 
-# early sign-off and the floorplan check read the globally placed database,
-# the one that CI builds; give PLACED_ODB to judge another
+# early sign-off of both speed grades and the floorplan check read the
+# globally placed database, the one that CI builds; give PLACED_ODB to judge
+# another
 PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 early: $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
-	$(SIGNOFF) run $(PROJECT_DIR)/signoff/milarite_stlf.toml --early $(PLACED_ODB)
+	$(SIGNOFF) run $(PROJECT_DIR)/signoff/milarite_stlf.toml --early $(PLACED_ODB) --out $(PROJECT_DIR)/build/signoff/early
+	$(SIGNOFF) run $(PROJECT_DIR)/signoff/milarite_stlf_1ghz.toml --early $(PLACED_ODB) --out $(PROJECT_DIR)/build/signoff/early_1ghz
 
 floorplan-check: $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --odb $(PLACED_ODB) \

@@ -1,4 +1,4 @@
-# Setup census of a database in functional mode at SS, as sign-off reads it
+# Setup census of a database, on its global routes or on a SPEF (CENSUS_SPEF), in functional mode at SS, as sign-off reads it
 # (scan_en held at 0): every endpoint under zero slack, by class, with its
 # worst slack, the logic depth and wire length of its worst path, and the SLVT
 # share that closing the class by threshold voltage alone would take. That
@@ -29,7 +29,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # the port budgets count from the built tree's mean arrival, so the wires are
 # estimated before the SDC picks its reference pins
 source [file join [file dirname [info script]] parasitics.tcl]
-set parasitics [load_parasitics ""]
+set spef [expr {[info exists ::env(CENSUS_SPEF)] ? $::env(CENSUS_SPEF) : ""}]
+if {$spef ne "" && ![file readable $spef]} {
+  fail "parasitics $spef are missing"
+}
+set parasitics [load_parasitics $spef]
 if {[llength [get_nets -quiet clknet_*]]} {
   set ::clock_tree_built 1
 }
@@ -108,7 +112,18 @@ foreach path [failing_paths] {
   set p_logic 0
   set p_wire 0.0
   set last ""
-  foreach pin [[$path path] pins] {
+  # pins from the startpoint to the endpoint, without the clock network
+  set pins [[$path path] pins]
+  if {[get_full_name [lindex $pins 0]] eq [get_full_name [$path pin]]} {
+    set pins [lreverse $pins]
+  }
+  set startpoint [get_full_name [get_property $path startpoint]]
+  set first [lsearch -exact [lmap pin $pins { get_full_name $pin }] $startpoint]
+  if {$first < 0} {
+    fail "startpoint $startpoint is not on its own path"
+  }
+  set pins [lrange $pins $first end]
+  foreach pin $pins {
     if {[$pin is_top_level_port]} {
       continue
     }
@@ -142,7 +157,7 @@ foreach path [failing_paths] {
       set levels $p_levels
       set logic $p_logic
       set wire $p_wire
-      set start [get_full_name [lindex [[$path path] pins] 0]]
+      set start [get_full_name [lindex $pins 0]]
     }
   }
 }

@@ -20,3 +20,9 @@ vars = { CORE_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
+
+# The faster grade is the same silicon on the same top, so it keeps the 30 ps
+# that the 850 MHz grade keeps for the top's clock and supply variation.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030

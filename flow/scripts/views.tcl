@@ -18,8 +18,10 @@ if {$::env(VIEWS_KIND) eq "timing"} {
     error "views: no parasitics at $::env(VIEWS_SPEF)"
   }
   read_spef $::env(VIEWS_SPEF)
+  # the file and library stem names the speed grade, whose core period the SDC read
   set corner [dict get {WC ss BC ff} $::env(CORNERS)]
-  write_timing_model -library_name milarite_stlf_$corner $out/milarite_stlf_$corner.lib
+  set stem $::env(VIEWS_STEM)
+  write_timing_model -library_name ${stem}_$corner $out/${stem}_$corner.lib
   exit
 }
 
