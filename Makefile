@@ -66,16 +66,19 @@ census:
 # setup census in functional mode at SS: failing endpoints by class, with the
 # depth and wire of each class's worst path, and the SLVT share that closing
 # each class by threshold voltage alone takes (measured by swapping), by
-# default on the global route at the implemented grade
+# default on the global route at the implemented grade; SETUP_CENSUS_COMPARE
+# names an earlier census whose classes are timed here too
 SETUP_CENSUS_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 SETUP_CENSUS_OUT ?= build/census/setup_$(basename $(notdir $(SETUP_CENSUS_ODB))).csv
 SETUP_CENSUS_SPEF ?=
+SETUP_CENSUS_COMPARE ?=
 setup-census:
 	mkdir -p $(dir $(SETUP_CENSUS_OUT))
 	$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=4,$(ORFS)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/setup_census.tcl \
 	  RUN_LOG_NAME_STEM=setup_census CORNERS=WC CENSUS_ODB=$(abspath $(SETUP_CENSUS_ODB)) \
 	  CENSUS_SDC=$(PROJECT_DIR)/flow/constraints/func.sdc CENSUS_OUT=$(abspath $(SETUP_CENSUS_OUT)) \
-	  CENSUS_SPEF=$(if $(SETUP_CENSUS_SPEF),$(abspath $(SETUP_CENSUS_SPEF)))
+	  CENSUS_SPEF=$(if $(SETUP_CENSUS_SPEF),$(abspath $(SETUP_CENSUS_SPEF))) \
+	  CENSUS_COMPARE=$(if $(SETUP_CENSUS_COMPARE),$(abspath $(SETUP_CENSUS_COMPARE)))
 
 # router markers of one layer by the master of the cell under them
 MARKER_ODB ?= $(FLOW_RESULTS)/5_2_route.odb

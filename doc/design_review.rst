@@ -370,3 +370,17 @@ interface allows, since ``scan_en`` is 0 in functional mode.
        ``8c3b62c`` leaves F2's, which is not.
      - *Verification*, section Runs, corrected.
      - Sign-off mutant check at ``8c3b62c``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1 GHz speed grade to the same layout. It changes no RTL,
+model, testbench or vector file: ``git diff 9a3c793 -- rtl model tb
+design.json`` is empty at its commit, and its synthesized netlist equals
+release 1.2's but for the source paths in its attributes (53,599 cells). So
+there was no changed pipeline to read, and no review of the RTL was made for
+this release. What changed are the constraints, which compute the core port
+budgets and the crossing bound from the period (*Specification*, section
+Timing budgets), the flow, which implements and recovers leakage at 1 GHz, and
+the second sign-off configuration; both configurations' verdicts judge them.
+Finding F2's survivor stays open, since the testbench stays locked.

@@ -123,6 +123,28 @@ foreach pin [get_pins -quiet */CLK] {
   incr swapped [swap_drivers $pin "clock slew at [get_full_name $pin]"]
 }
 
+# A hold cell on a setup path takes the next faster threshold voltage only
+# while everything behind it keeps the hold margin at FF. The input captures
+# need their hold cells at FF, where an HB4xp67 gives about 20 ps, but at SS
+# the same RVT cell takes about 110 ps of the port budget (release 1.3's first
+# routed run: two of them on mv0_match[97], +6.4 ps).
+proc faster_hold_cell {inst output reason} {
+  set master [$inst getMaster]
+  if {![regexp {_ASAP7_75t_(R|L)$} [$master getName] -> flavour] ||
+      ![swap $inst [dict get {R L L SL} $flavour] $reason]} {
+    return 0
+  }
+  sta::delays_invalid
+  set slack [get_property $output slack_min]
+  if {![string is double -strict $slack] || $slack < $::env(ECO_HOLD_MARGIN)} {
+    $inst swapMaster $master
+    dict unset ::by_hand [$inst getName]
+    utl::info FLW 912 "ECO: [$inst getName] back to [$master getName] (hold [format %.1f $slack] ps behind it)."
+    return 0
+  }
+  return 1
+}
+
 # setup: the data cells of each path under the margin that the leakage
 # recovery below keeps become SLVT, a round at a time. repair_timing's own
 # threshold-voltage move stopped this stage with signal 11 in the global
@@ -131,16 +153,24 @@ foreach pin [get_pins -quiet */CLK] {
 for {set round 0} {$round < 4} {incr round} {
   sta::delays_invalid
   set moved 0
+  set hold_cells [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
     foreach output [path_outputs $path] {
       lassign $output pin inst
       set net [[$inst findITerm [regsub {.*/} [get_full_name $pin] ""]] getNet]
-      if {($net ne "NULL" && [$net getSigType] eq "CLOCK") || [string match hold* [$inst getName]] ||
-          [string match HB* [[$inst getMaster] getName]]} {
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} {
+        dict set hold_cells [$inst getName] [list $inst $pin "setup at [get_full_name [$path pin]]"]
         continue
       }
       incr moved [swap $inst SL "setup at [get_full_name [$path pin]]"]
     }
+  }
+  # after the walk, since timing again invalidates the paths
+  dict for {name cell} $hold_cells {
+    incr moved [faster_hold_cell {*}$cell]
   }
   incr swapped $moved
   if {$moved == 0} {
