@@ -85,6 +85,12 @@ export SETUP_SLACK_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+# The repair after global route buffers every net whose estimated slew is
+# within this share (%) of the limit, because routed wires came out slower:
+# in release 1.3's first routed run, scan_out_2_buffer/A read 375.8 ps at SS
+# against the 320 ps limit (325.9 ps with its driver in SLVT), on a net that
+# passed the repair at global route.
+export GRT_SLEW_MARGIN = 20
 
 # detailed route
 # The router's own arguments on this platform, and a marker report after every

@@ -63,7 +63,7 @@ PLACE_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 CTS_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_cts.tcl \
   $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/scripts/scan_order.tcl \
   $(PROJECT_DIR)/flow/scripts/delay_cells.tcl,$(CTS_CONFIG_KEY) $(PLACE_KEY))
-GLOBAL_ROUTE_KEY := $(call text_key,$(GLOBAL_ROUTE_CONFIG_KEY) $(CTS_KEY))
+GLOBAL_ROUTE_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_global_route.tcl,$(GLOBAL_ROUTE_CONFIG_KEY) $(CTS_KEY))
 ROUTE_KEY := $(call text_key,$(ROUTE_CONFIG_KEY) $(GLOBAL_ROUTE_KEY))
 ECO_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/eco.tcl $(PROJECT_DIR)/flow/scripts/eco_apply.tcl,$(ECO_CONFIG_KEY) $(ROUTE_KEY))
 FINISH_KEY := $(call content_key,$(PROJECT_DIR)/flow/scripts/pre_final_report.tcl \

@@ -3,3 +3,6 @@
 # router finds room beside the pins.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# the slew margin of the repair that follows global route, for this stage alone
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
