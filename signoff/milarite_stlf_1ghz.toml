@@ -9,6 +9,12 @@ patience = 3
 stage = "6_final"
 variant = "base"
 
+# Power at this grade comes from the workload run's vectors made for a 1000 ps
+# core cycle (tb/vectors/workload_1ghz.*, by scripts/grade_vectors.py from the
+# testbench's generator), since the bench runs the period its vectors carry.
+[power]
+workload = "+test=workload_1ghz +period_ns=1.0"
+
 # Both modes read the core clock's period in ps; the core port budgets are its
 # shares in the SDC.
 [[mode]]
