@@ -18,44 +18,65 @@ minimum external delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 18 34
+   :widths: 12 30 12 14 14 18
 
    * - Prefix
      - Group
-     - External delay
+     - Share of the cycle
+     - External, 850 MHz
+     - External, 1 GHz
      - Neighbour
    * - ``ld*``
      - Load issue, in
-     - 530 ps
+     - 45.07%
+     - 531 ps
+     - 451 ps
      - Load pipes
    * - ``fwd*``
      - Forwarded data, out
+     - 50.17%
      - 590 ps
+     - 502 ps
      - Load pipes
    * - ``st*``
      - Store data, flush, head, in
-     - 470 ps
+     - 39.97%
+     - 471 ps
+     - 400 ps
      - Store-data pipes and LSQ
    * - ``mv*``
      - Match vector, in
-     - 765 ps
+     - 65.06%
+     - 766 ps
+     - 651 ps
      - LSQ
    * - ``rv*``
      - Replay verdict, out
-     - 765 ps
+     - 65.06%
+     - 766 ps
+     - 651 ps
      - Scheduler
    * - ``ring_*``
      - Ring, ``ring_node_id`` and ``ring_rst_n``, on ``ring_clk``
+     -
+     - 4 ns
      - 4 ns
      - Ring stop
    * - other
-     - ``core_rst_n`` and the scan ports in ``func``
-     - 530 ps
+     - ``core_rst_n`` and the scan ports in ``func``, in and out
+     - 45.07%, 50.17%
+     - 531 ps, 590 ps
+     - 451 ps, 502 ps
      - Core top
 
-The LSQ ports leave 411 ps inside the block at each end, so only a register
-stands behind each of them. The neighbour must not borrow from these figures.
-In ``shift`` mode every port has 4 ns of the 10 ns period.
+The block has two speed grades on one layout, with ``core_clk`` at 850 MHz
+(1176 ps) or 1 GHz (1000 ps). Each budget is a share of the core cycle, the
+share that release 1.2's budget took at 850 MHz, rounded up to the
+picosecond, so a core top at either grade gives the neighbour the same part
+of its cycle. The LSQ ports leave 410 ps inside the block at 850 MHz and
+349 ps at 1 GHz at each end, so only a register stands behind each of them.
+The neighbour must not borrow from these figures. In ``shift`` mode every
+port has 4 ns of the 10 ns period at both grades.
 
 No port has back-pressure. The block accepts two loads, two stores, one flush
 and two match vectors in every cycle.
@@ -146,7 +167,7 @@ LSQ and is recorded here when it is made.
 Clocks and resets
 -----------------
 
-``core_clk`` (850 MHz, 1176 ps) enters at the centre of the north edge and
+``core_clk`` (850 MHz, 1176 ps, or 1 GHz, 1000 ps) enters at the centre of the north edge and
 ``ring_clk`` (100 MHz) at the centre of the south edge. The two are
 asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its
@@ -160,7 +181,7 @@ of ``BUFx12``, and each leaf buffer is then sized down to the smallest of
 SS within 45 ps (953 ``BUFx6f`` and 8 ``BUFx8`` in ``pass_9``).
 
 Both resets are synchronous and active low, and each must be driven in the
-domain of its own clock: ``core_rst_n`` from ``core_clk`` with the 530 ps
+domain of its own clock: ``core_rst_n`` from ``core_clk`` with the load issue's
 budget and ``ring_rst_n`` from ``ring_clk`` with the ring budget. Either reset
 may be asserted alone. A core reset cancels every load and match vector in
 flight and starts the initialization sweep of 256 cycles, during which loads
@@ -250,7 +271,7 @@ flops each, chain 15 holds 365 and chain 16 holds 122 (run ``pass_9``). Of
 A change of ``scan_en`` between shift and capture is timed as a multicycle
 path of five ``core_clk`` cycles for setup, with its hold check on the edge
 that launches the change. The tester therefore changes ``scan_en`` only after
-a rising edge of ``core_clk``, within the port's external delay of 530 ps, and
+a rising edge of ``core_clk``, within the port's external delay (531 ps at 850 MHz, 451 ps at 1 GHz), and
 gives neither clock a rising edge in the next four ``core_clk`` cycles,
 because a flop may see either value on those edges. For a capture this means:
 
@@ -262,7 +283,7 @@ because a flop may see either value on those edges. For a capture this means:
   ``core_clk`` edge after the capture edge or later.
 
 The cycles are counted in the tester's ``core_clk`` period. The timing uses
-1,176 ps, so a slower tester clock only adds margin. The scan-shift testbench
+the 1 GHz grade's 1,000 ps, so a slower tester clock only adds margin. The scan-shift testbench
 asserts these rules on both clocks.
 
 The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock

@@ -449,3 +449,25 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,003.8
      - ``pass_10.rst``
+   * - ``census_1_2``
+     - ``67512a2``, ``make setup-census`` on release 1.2's routed database of ``pass_10`` with its SS parasitics, timed at 1 GHz
+     - census: 600 failing endpoints in 14 classes, worst -124.1
+     - 55,905 placed
+     - -124.1 at 1 GHz (extracted)
+     - not kept
+     - -
+     - -
+     - -
+     - 7,003.8
+     - ``pass_11.rst``
+   * - ``pass_11``
+     - ``3d644d5`` and ``67512a2``, eco again at ``835c556``, in the working build folder
+     - sign-off of both grades: SIGNOFF FAIL at both (slew at one port buffer, 1 GHz workload, views and record)
+     - 56,730 placed
+     - +39.1 at 1 GHz, +106.0 at 850 MHz (extracted)
+     - 0
+     - +2.2 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,071.7
+     - ``pass_11.rst``
