@@ -167,18 +167,19 @@ LSQ and is recorded here when it is made.
 Clocks and resets
 -----------------
 
-``core_clk`` (850 MHz, 1176 ps, or 1 GHz, 1000 ps) enters at the centre of the north edge and
-``ring_clk`` (100 MHz) at the centre of the south edge. The two are
-asynchronous, and every crossing is inside the block. The block's clock
-insertion delay is given by its Liberty view, and the core top balances its
-own tree against it. In the sign-off run of ``pass_9`` the mean arrival of
-``core_clk`` at the registers was 297.8 ps at SS, 213.0 ps at TT and 165.8 ps
-at FF, and the registers on port paths stood near that mean at SS (skew 54.5
-ps, port skew 33.3 ps against the 58.8 ps window). ``ring_clk`` arrives at
-73.5 ps at SS. The clock-pin slew is at most 31.3 ps at TT. The tree is built
-of ``BUFx12``, and each leaf buffer is then sized down to the smallest of
-``BUFx6f``, ``BUFx8`` and ``BUFx10`` that keeps its sinks' estimated slew at
-SS within 45 ps (953 ``BUFx6f`` and 8 ``BUFx8`` in ``pass_9``).
+``core_clk`` (850 MHz, 1176 ps, or 1 GHz, 1000 ps) enters at the centre of the
+north edge and ``ring_clk`` (100 MHz) at the centre of the south edge. The two
+are asynchronous, and every crossing is inside the block. The block's clock
+insertion delay is given by its Liberty view, and the core top balances its own
+tree against it. The tree does not depend on the grade. In the sign-off runs of
+``pass_12`` the mean arrival of ``core_clk`` at the registers was 296.1 ps at
+SS, 212.0 ps at TT and 164.9 ps at FF, and the registers on port paths stood
+near that mean at SS (skew 61.0 ps, port skew 36.6 ps against the 58.8 ps
+window). ``ring_clk`` arrives at 74.2 ps at SS. The clock-pin slew is at most
+30.6 ps at TT. The tree is built of ``BUFx12``, and each leaf buffer is then
+sized down to the smallest of ``BUFx6f``, ``BUFx8`` and ``BUFx10`` that keeps
+its sinks' estimated slew at SS within 45 ps (913 ``BUFx6f`` and 8 ``BUFx8`` in
+``pass_12``).
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the load issue's
@@ -265,15 +266,17 @@ all). Release 1.1 has the two flops of CONTROL bits 3:2 in chain 8, which
 holds 371 flops (6,040 in all). The chains of releases 1.0 and 1.1 are rebuilt
 by ``make signoff`` at their commits. Release 1.2 has 5,947 scan flops, since
 synthesis drops the low index bits of the slots: chains 0 to 14 hold 364
-flops each, chain 15 holds 365 and chain 16 holds 122 (run ``pass_9``). Of
-5,930 links, 937 cross clock leaves, and 89 of them carry a hold cell.
+flops each, chain 15 holds 365 and chain 16 holds 122 (run ``pass_9``), and
+release 1.3 keeps those chains. In ``pass_12`` 901 of its 5,930 links cross
+clock leaves, and 88 scan links carry a hold cell.
 
-A change of ``scan_en`` between shift and capture is timed as a multicycle
-path of five ``core_clk`` cycles for setup, with its hold check on the edge
-that launches the change. The tester therefore changes ``scan_en`` only after
-a rising edge of ``core_clk``, within the port's external delay (531 ps at 850 MHz, 451 ps at 1 GHz), and
-gives neither clock a rising edge in the next four ``core_clk`` cycles,
-because a flop may see either value on those edges. For a capture this means:
+A change of ``scan_en`` between shift and capture is timed as a multicycle path
+of five ``core_clk`` cycles for setup, with its hold check on the edge that
+launches the change. The tester therefore changes ``scan_en`` only after a
+rising edge of ``core_clk``, within the port's external delay (531 ps at 850
+MHz, 451 ps at 1 GHz), and gives neither clock a rising edge in the next four
+``core_clk`` cycles, because a flop may see either value on those edges. For a
+capture this means:
 
 - Before the first capture edge, ``scan_en`` is low from the fifth
   ``core_clk`` edge before it, so it falls after that edge and is steady
@@ -282,17 +285,19 @@ because a flop may see either value on those edges. For a capture this means:
   in the cycle that follows the edge, and the next shift edge is the fifth
   ``core_clk`` edge after the capture edge or later.
 
-The cycles are counted in the tester's ``core_clk`` period. The timing uses
-the 1 GHz grade's 1,000 ps, so a slower tester clock only adds margin. The scan-shift testbench
-asserts these rules on both clocks.
+The cycles are counted in the tester's ``core_clk`` period. The timing uses the
+1 GHz grade's 1,000 ps, so a slower tester clock only adds margin. The
+scan-shift testbench asserts these rules on both clocks.
 
 The ``scan_en`` tree reaches every scan flop's ``SE`` pin and every clock
 gate's test enable. Its delay at SS and FF is measured on the final routed
 database with extracted parasitics by ``make scan-enable-report``, which fails
 when the latest arrival from the port plus the slew and the setup of a pin
-exceeds five cycles (5,880 ps). On the routed database of ``pass_9`` with the
-sign-off parasitics, the latest arrival was 1,066.7 ps at SS (616.8 ps at FF)
-with a worst slew of 279.5 ps, 4,613 ps inside the budget, over 5,979 pins.
+exceeds five cycles of the 1 GHz grade (5,000 ps). The report was run on the
+routed database of ``pass_11`` with its sign-off parasitics: the latest arrival
+was 800.2 ps at SS (517.2 ps at FF) with a worst slew of 319.2 ps, 3,953 ps
+inside the budget, over 5,979 pins. ``pass_12`` passed the same report inside
+its own checks.
 
 Power
 -----
@@ -307,29 +312,37 @@ SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
 core's total limit after the block's 3%.
 
-The sign-off run of ``pass_9`` measured, at TT on the sustained workload
-(``workload`` bench run) with the routed parasitics:
+The sign-off runs of ``pass_12`` measured, at TT on the sustained workload
+with the routed parasitics (the ``workload`` bench run at 850 MHz, and the
+same run made by the testbench's generator at 1000 ps at 1 GHz):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - 850 MHz
+     - 1 GHz
    * - Total power
-     - 42.10 mW
+     - 42.24 mW
+     - 47.72 mW
    * - SRAMs (eight macros)
-     - 29.11 mW
+     - 29.10 mW
+     - 32.35 mW
    * - Clock network
-     - 2.92 mW
+     - 2.94 mW
+     - 3.45 mW
    * - Leakage
-     - 1.10 mW
+     - 1.11 mW
+     - 1.11 mW
    * - Static drop, worst rail
      - 0.71% (4.97 mV) of the 3% limit
+     - 0.79% of the 3% limit
 
 The SRAM figures and every timing arc through an SRAM rest on the macro's
 typical-only Liberty view, which sign-off derates to SS and FF, so they are
-estimates. The block's drop leaves 2.29% of the 3% to the levels above.
+estimates. The block's drop leaves 2.21% of the 3% to the levels above at
+1 GHz.
 
 Edges and pin order
 -------------------
@@ -381,10 +394,16 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-Release 1.2's views are built by ``make views`` from its own routed database,
+Release 1.3's views are built by ``make views`` from its own routed database,
 copied by ``make handoff`` and committed in ``handoff/``. Those committed are
-from the routed database of ``pass_9``, whose LEF, pin order and SDC are byte
-for byte release 1.0's, so only the Liberty views changed. The timing views
+from the routed database of ``pass_12``, whose LEF and pin order are byte for
+byte release 1.0's. The Liberty and SDC views are written for each grade, and
+a core top takes those of the grade it is built for:
+``milarite_stlf_ss.lib``, ``milarite_stlf_ff.lib``, ``milarite_stlf_func.sdc``
+and ``milarite_stlf_shift.sdc`` at 850 MHz, and the same names with
+``_1ghz`` after ``milarite_stlf`` at 1 GHz. Each SDC sets the grade's core
+period before the shared constraints. Release 1.2's views stay at its commit
+``9a3c793``. The timing views
 come from the sign-off run's parasitics, one corner to a session and
 without a driving cell on the clock port. Every sign-off run rebuilds the LEF,
 Liberty files, pin order and SDC of each mode and compares them with the
@@ -411,7 +430,7 @@ of release 1.0, so only its Liberty differed.
      - Abstract with the pins of this chapter, obstructions over the core on
        every routing layer, and the supply pins on M9
    * - Liberty
-     - One file for each sign-off corner (SS, FF), written from an SDC
+     - One file for each sign-off corner (SS, FF) and grade, written from an SDC
        without the clock port's driving cell, one corner per session. Arcs
        through the SRAMs rest on their typical-only view and are estimates
    * - Netlist
@@ -419,7 +438,7 @@ of release 1.0, so only its Liberty differed.
    * - SPEF
      - Extracted parasitics for each corner
    * - SDC
-     - Constraints for ``func`` and ``shift``
+     - Constraints for ``func`` and ``shift`` at each grade
    * - Pin order
      - The order of this chapter, as read by the pin placer
    * - Shape list
@@ -444,12 +463,23 @@ own checks, and the release run on its result (``pass_10_release``) passed.
 Its views and recorded figures come from ``pass_9``, which ``pass_10``
 repeated exactly. The pending list is empty.
 
+For release 1.3, ``make signoff`` from an empty build folder on commit
+``7b03475`` (run ``pass_12``) built the layout and passed every check and goal
+at both grades but ``rebuilt`` and ``record``, which failed because release
+1.2's views and figures were still committed, and the project's own checks
+passed. With release 1.3's views (``3d73e57``) and figures (``3b8d28f``)
+committed, the sign-off runs on that build passed at both grades.
+The release runs on that build passed at both grades (``pass_12_release``). A whole ``make signoff`` from an empty build folder at the commit
+that holds the views has not been run for release 1.3.
+
 These items stay open, and none of them fails a check:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
-  against the ``core_clk`` rule of the Scan section.
-- Hold at FF is held by 1.1 ps and setup at SS by 51.9 ps in release 1.2
-  (5.2 ps and 17.5 ps in release 1.0, 5.3 ps and 17.1 ps in release 1.1).
+  against the ``core_clk`` rule of the Scan section, at the 1 GHz period.
+- Hold at FF is held by 2.7 ps and setup at SS by 37.7 ps at 1 GHz
+  (98.7 ps at 850 MHz) in release 1.3 (1.1 ps and 51.9 ps at 850 MHz in
+  release 1.2, 5.2 ps and 17.5 ps in release 1.0, 5.3 ps and 17.1 ps in
+  release 1.1).
   Routed repairs are limited to threshold-voltage swaps.

@@ -8,9 +8,12 @@ replay verdict and trains its predictor when the prediction was wrong. One
 instance sits in each of the 96 cores of the server processor.
 
 The block is one flat ``milarite_stlf`` on the ASAP7 kit, clocked by
-``core_clk`` at 850 MHz (1176 ps). It holds about 50,000 standard cells and
-eight ``fakeram_256x64`` SRAMs. Its ports, ring registers and cycle contract are
-defined in *Interface and behaviour*, which this chapter does not repeat.
+``core_clk`` at 850 MHz (1176 ps), and at 1 GHz (1000 ps) in the core's faster
+speed grade. One layout serves both grades: parts binned at either are the same
+silicon, so nothing in the layout depends on the grade. It holds about 50,000
+standard cells and eight ``fakeram_256x64`` SRAMs. Its ports, ring registers
+and cycle contract are defined in *Interface and behaviour*, which this chapter
+does not repeat.
 
 Design
 ------
@@ -219,9 +222,17 @@ Timing budgets
 --------------
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
-uncertainty. A register-to-register path therefore has 1176 - 35 = 1141 ps,
-against which its delay is counted with the 5% late derate. Hold is signed off
-at SS and FF with 8 ps of uncertainty.
+uncertainty, at both speed grades. A register-to-register path therefore has
+1176 - 35 = 1141 ps at 850 MHz and 1000 - 35 = 965 ps at 1 GHz, against which
+its delay is counted with the 5% late derate. Hold is signed off at SS and FF
+with 8 ps of uncertainty; it does not depend on the period, so one hold
+closure serves both grades. The ring clock, scan shift, uncertainty, derates,
+corners and port loads are the same at both grades.
+
+The layout is implemented at 1 GHz. Every setup path at 850 MHz has the same
+delay and 176 ps more cycle, and every core port budget is the same share of
+the cycle at both grades, so the layout that meets 1 GHz meets 850 MHz with at
+least that share of 176 ps to spare.
 
 The estimates below are built from these unit figures, taken from the kit's SS
 Liberty for RVT cells at 30 ps input slew and 4 fF load and then rounded up:
@@ -240,134 +251,178 @@ Port budgets
 
 Every port budget counts from the mean clock arrival at the registers. The time
 left inside the block is the period less the external delay, and the path must
-fit that less the 35 ps uncertainty.
+fit that less the 35 ps uncertainty. The core ports' external delays are shares
+of the core cycle, the shares that release 1.2's budgets of 530, 470, 590 and
+765 ps take of 1176 ps, rounded up; the constraints compute each budget from
+the period and round it up to the picosecond, so the two grades cannot drift
+apart. ``core_rst_n``, ``scan_en`` and the scan ports take the load issue's
+share in and the forwarded data's share out, the last chain too, although it
+is timed on the ring clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 16 16 28
+   :widths: 24 10 12 12 12 12 18
 
    * - Path
-     - External
-     - Inside
-     - Less 35 ps
+     - Share
+     - External, 850 MHz
+     - Left less 35 ps
+     - External, 1 GHz
+     - Left less 35 ps
      - Estimate with derate
    * - ``ld*`` pin to L0 register
-     - 530 ps
-     - 646 ps
-     - 611 ps
+     - 45.07%
+     - 531 ps
+     - 610 ps
+     - 451 ps
+     - 514 ps
      - 121 ps
    * - ``st*`` pin to S0 register
-     - 470 ps
-     - 706 ps
-     - 671 ps
+     - 39.97%
+     - 471 ps
+     - 670 ps
+     - 400 ps
+     - 565 ps
      - 121 ps
    * - ``st*`` pin to slot write enable
-     - 470 ps
-     - 706 ps
-     - 671 ps
+     - 39.97%
+     - 471 ps
+     - 670 ps
+     - 400 ps
+     - 565 ps
      - 767 ps
    * - ``mv*`` pin to M0 register
-     - 765 ps
-     - 411 ps
-     - 376 ps
+     - 65.06%
+     - 766 ps
+     - 375 ps
+     - 651 ps
+     - 314 ps
      - 121 ps
    * - L3 register to ``fwd*`` pin
+     - 50.17%
      - 590 ps
-     - 586 ps
      - 551 ps
+     - 502 ps
+     - 463 ps
      - 194 ps
    * - M2 register to ``rv*`` pin
-     - 765 ps
-     - 411 ps
-     - 376 ps
+     - 65.06%
+     - 766 ps
+     - 375 ps
+     - 651 ps
+     - 314 ps
      - 194 ps
    * - ``ring_*`` (period 10 ns)
+     - 
      - 4 ns
-     - 6 ns
+     - 5.965 ns
+     - 4 ns
      - 5.965 ns
      - one register
 
 An input path is an input buffer, up to 10 um of wire and the register's setup
 (45 + 15 + 55 = 115 ps, 121 ps with derate). An output path is the register,
 one buffer and 20 um of wire (110 + 45 + 30 = 185 ps, 194 ps with derate). Only
-a register may stand behind an LSQ pin, because the 376 ps that is left after
-uncertainty must also absorb the port register's offset from the mean clock
-arrival.
+a register may stand behind an LSQ pin, because the 314 ps that is left after
+uncertainty at 1 GHz (375 ps at 850 MHz) must also absorb the port register's
+offset from the mean clock arrival.
 
 The store, flush and head pins also feed the write decode of the next cycle
 (section Clock-gate enables). Its path is an input buffer, 100 um of wire into
 the buffer, a fanout of 2 levels and 50 um to the 32 slot decodes, a 7-bit
 compare of 4 levels, the flush, head and pair conditions of 3 levels and the
-setup of the enable register (45 + 150 + 90 + 75 + 180 + 135 + 55 = 730 ps,
-767 ps with derate). The estimate exceeds the 671 ps that the port leaves,
-but the routed path from ``st1_sqidx[1]`` to ``slot_write[8]`` had +52.4 ps
-at SS in run ``pass_8``, so the estimate's levels are pessimistic. The
-largest stages of that path were the input's hold cell (90.3 ps), a buffer
-(63.9 ps) and an AND3 (48.8 ps).
+setup of the enable register (45 + 150 + 90 + 75 + 180 + 135 + 55 = 730 ps, 767
+ps with derate). The estimate exceeds the 670 ps that the port leaves at 850
+MHz and the 565 ps at 1 GHz, but the routed path from ``st1_sqidx[1]`` to
+``slot_write[8]`` had +52.4 ps at SS at 850 MHz in run ``pass_8``, so the
+estimate's levels are pessimistic. At 1 GHz the worst routed path into
+``slot_write`` had +42.7 ps at SS in run ``pass_12``. The largest stages of
+that path were the input's hold cell (90.3 ps), a buffer (63.9 ps) and an AND3
+(48.8 ps).
 
 Internal stages
 ~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 62 15 15
+   :widths: 8 56 12 12 12
 
    * - Stage
      - Path and its parts
      - Sum
      - With derate
+     - Left at 1 GHz
    * - L1
      - Register 110, index hash and training-address mux 2 levels, address
        buffering 1 level, hold delay 2 levels, 60 um from the north edge and
        30 um to the two channels, SRAM setup 55 (e)
      - 525 ps
      - 549 ps (e)
+     - 416 ps
    * - L2
      - SRAM read 240 (e), 65 um of read data to the compare, 5-bit subtract 4
        levels, one-hot decode 2 levels, way select 2 levels, 40 um to the
        select registers, setup 55
      - 813 ps
      - 841 ps (e)
+     - 124 ps
    * - L3
      - Register 110, select fanout 2 levels and 50 um, 32:1 AND-OR read 5
        levels, rotate 3 levels and 50 um, merge 2 levels, 20 um to the output
        register, setup 55
      - 885 ps
      - 929 ps
+     - 36 ps
    * - S1
      - Register 110, 100 um from the west edge to the buffer, pair check 5
        levels, index select 1 level, scrub compare 2 levels, write conditions
        3 levels, setup 55
      - 810 ps
      - 851 ps
+     - 114 ps
    * - M1
      - Register 110, tail-segment mask 1 level, 32-bit priority 5 levels,
        segment choice 2 levels, 20 um, setup 55
      - 555 ps
      - 583 ps
+     - 382 ps
    * - M2
      - Register 110, one-hot compare 4 levels, byte and far reduction 2
        levels, pairing 1 level, 20 um, setup 55
      - 510 ps
      - 536 ps
+     - 429 ps
    * - K
      - Training write register 110, write-data fanout 3 levels and 115 um to
        the farthest macro, hold delay 2 levels, SRAM setup 55 (e)
      - 563 ps
      - 588 ps (e)
+     - 377 ps
 
-The worst stage is L3 at 929 ps, 212 ps inside the 1141 ps budget. The tag
-compare of L2 (XOR, a 3-level reduction, valid and priority, and the select
-buffer) is 7 levels deep and runs beside the 8-level slot arithmetic, so it is
-not the longer branch. L3 stays within its budget because the slot arithmetic
-is done in L2 and the rotation and index checks of L3 run beside the data. The
-training request is formed over M2 and M3, with the writer set and its
-distances registered between them, so neither half is longer than M1. The ring
-side has 6 ns for any path and carries no budget of interest.
+The worst stage is L3 at 929 ps, 212 ps inside the 1141 ps budget at 850 MHz
+and 36 ps inside the 965 ps at 1 GHz. The tag compare of L2 (XOR, a 3-level
+reduction, valid and priority, and the select buffer) is 7 levels deep and runs
+beside the 8-level slot arithmetic, so it is not the longer branch. L3 stays
+within its budget because the slot arithmetic is done in L2 and the rotation
+and index checks of L3 run beside the data. The training request is formed over
+M2 and M3, with the writer set and its distances registered between them, so
+neither half is longer than M1. The ring side has 6 ns for any path and carries
+no budget of interest.
 
 These are estimates and not measurements. The figures that sign-off holds are
 set at RTL freeze from the synthesis run and then from placement, and are
 recorded with the runs.
+
+At 1 GHz, release 1.2's routed database missed by 124.1 ps in L3's forwarded
+data and delivered-slot record, 118.8 ps in M1 and 108.7 ps in S1's slot
+registers. Its routed repair had put back to LVT every SLVT cell with more than
+40 ps to spare at 850 MHz, and with the SLVT cells of those paths restored L3
+and S1 still missed, since their cells were also sized for 850 MHz
+(``census_1_2``). Implemented at 1 GHz from the same netlist, every one of
+those classes met at global route with +22.5 to +93.7 ps, and in the routed
+block of ``pass_12`` with +42.0 ps (``u_merge*.fwd_data`` and
+``u_verify*.rq_same``) to +102.5 ps, with 1.49% SLVT. No stage is over its
+budget by structure, so the RTL is release 1.2's.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -440,39 +495,44 @@ netlist instantiates any shape that is not on the list.
 Clocks and resets
 -----------------
 
-``core_clk`` (850 MHz) enters at the north centre and drives every datapath,
-table and counter register and the SRAM clocks. ``ring_clk`` (100 MHz,
-asynchronous) enters at the south centre and drives only the ring side of the
-ring node. Clock gating uses ``stlf_clock_gate``, whose test enable is
-``scan_en``, so every register is clocked in shift mode. Each SRAM clock pin
-is a leaf of the ``core_clk`` tree with a buffer of its own, at the level of
-the registers' leaf buffers, since one pin loads its net with 25 fF. No leaf
-net's sinks spread over more than 30 um (half-perimeter), which keeps the
-clock-pin slew under its limit. Registers on port paths must arrive within
-the sign-off skew window around the mean clock arrival, because every port
-budget counts from that mean.
+``core_clk`` (850 MHz, or 1 GHz in the faster grade) enters at the north centre
+and drives every datapath, table and counter register and the SRAM clocks.
+``ring_clk`` (100 MHz, asynchronous) enters at the south centre and drives only
+the ring side of the ring node. Clock gating uses ``stlf_clock_gate``, whose
+test enable is ``scan_en``, so every register is clocked in shift mode. Each
+SRAM clock pin is a leaf of the ``core_clk`` tree with a buffer of its own, at
+the level of the registers' leaf buffers, since one pin loads its net with 25
+fF. No leaf net's sinks spread over more than 30 um (half-perimeter), which
+keeps the clock-pin slew under its limit. Registers on port paths must arrive
+within the sign-off skew window around the mean clock arrival, because every
+port budget counts from that mean.
 
 Three signals cross between the clocks: ``req`` from the ring side, ``ack`` and
 the core-ready flag from the core side. Each goes through its own
 ``stlf_sync``. The request fields and the response register are held stable
 while the handshake is open, so they are sampled only after their own control
 has passed two synchronizer stages. Each crossing path is bounded by
-``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.176 ns)
-with ``set_false_path -hold``. The held data is first sampled at least two
-``core_clk`` periods after it is launched, so one period is a safe bound.
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (1.176 ns at
+850 MHz, 1.000 ns at 1 GHz) with ``set_false_path -hold``. The held data is
+first sampled at least two ``core_clk`` periods after it is launched, so one
+period is a safe bound.
 
 Both resets are synchronous and active low, each sampled by its own clock, and
 there is no reset synchronizer in the block. ``core_rst_n`` is timed as an
-input with the default 530 ps budget and must reach every reset register
-within the 611 ps that remain. The farthest register is about 200 um from the
-south-centre pin. With 200 um of buffered wire (300 ps), a fanout tree of 4
-levels (180 ps) and the setup, the estimate is 559 ps with derate.
-``ring_rst_n`` has the ring budget. What each reset does is specified in
-*Interface and behaviour*, section Resets.
+input with the load issue's share (531 ps at 850 MHz, 451 ps at 1 GHz) and must
+reach every reset register within the 610 ps or 514 ps that remain. The
+farthest register is about 200 um from the south-centre pin. With 200 um of
+buffered wire (300 ps), a fanout tree of 4 levels (180 ps) and the setup, the
+estimate is 559 ps with derate, over the 1 GHz budget. The pin feeds one
+register, ``core_reset_n``, ahead of the reset tree, so its port path had
++312.8 ps at SS at 1 GHz in run ``pass_12``. ``ring_rst_n`` has the ring
+budget. What each reset does is specified in *Interface and behaviour*, section
+Resets.
 
 Modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by case
 analysis. In ``shift`` both clocks run at 100 MHz and every port has 4 ns of
-the 10 ns period.
+the 10 ns period, at both grades; the crossings keep the bound of one
+functional core period.
 
 Scan
 ----

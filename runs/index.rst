@@ -471,3 +471,36 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 7 iterations
      - 7,071.7
      - ``pass_11.rst``
+   * - ``pass_12``
+     - ``7b03475``, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off of both grades: SIGNOFF FAIL at both on rebuilt and record alone (views and figures of release 1.2 committed); own checks passed; 2 hours 35 minutes
+     - 56,778 placed
+     - +37.7 at 1 GHz, +98.7 at 850 MHz (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,079.7
+     - ``pass_12.rst``
+   * - ``pass_12_record``
+     - ``3d73e57``, ``signoff run --record`` on the build of ``pass_12``, each grade
+     - sign-off: SIGNOFF PASS at both grades, 30 passed each, record written
+     - 56,778 placed
+     - +37.7 at 1 GHz, +98.7 at 850 MHz (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0
+     - 7,079.7
+     - ``pass_12.rst``
+   * - ``pass_12_release``
+     - ``3b8d28f``, ``signoff run --release`` of each grade on the build of ``pass_12``
+     - sign-off with the release bars: SIGNOFF PASS at both grades, 31 passed each, record 22 of 22
+     - 56,778 placed
+     - +37.7 at 1 GHz, +98.7 at 850 MHz (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0
+     - 7,079.7
+     - ``pass_12.rst``

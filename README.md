@@ -5,45 +5,86 @@ of a server core. For every load it predicts which of the 32 youngest stores
 supply its bytes, forwards their data four cycles after the load issues, and
 three cycles after the LSQ's match vector arrives it confirms the prediction or
 sends the load to replay and trains the predictor. It is one flat block on the
-ASAP7 kit at 850 MHz, with about 50,000 standard cells and eight
-`fakeram_256x64` SRAMs (two copies of a 4-way, 256-set table, one macro per
-way).
+ASAP7 kit, with about 50,000 standard cells and eight `fakeram_256x64` SRAMs
+(two copies of a 4-way, 256-set table, one macro per way). One layout serves
+the core's two speed grades, `core_clk` at 850 MHz and at 1 GHz.
 
-Release 1.2 is a new implementation of the same block. It carries the
-`pipe_off` field that release 1.1 added as ECO 1 (CONTROL bits 3:2, *Interface
-and behaviour*, section Pipe off) in its RTL, registers the counter events and
-the slot clock gates' enables, and wins back the hold cells, area, leakage and
-clock power that release 1.0's closure spent, with the same outline, macros,
-pins, pin order, layers, port budgets and function.
+Release 1.3 implements the block at 1 GHz and signs the same layout off at
+both grades, with the RTL, outline, macros, pins, pin order, layers, supply
+grid, pipeline depth and function of release 1.2. Release 1.2 is the 850 MHz
+implementation, which carries the `pipe_off` field (CONTROL bits 3:2,
+*Interface and behaviour*, section Pipe off) in its RTL.
 
-![Routed layout of pass 9, release 1.2](runs/routed_pass_9.png)
+![Routed layout of pass 12, release 1.3](runs/routed_pass_12.png)
 
-*Routed layout of run `pass_9` (`make picture` on its final database): the
+*Routed layout of run `pass_12` (`make picture` on its final database): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
 design's average density.*
 
 ## Status
 
-**Release 1.2, commit `9a3c793`, is the signed-off release.** `make signoff`
-on a fresh clone of that commit with an empty build folder (run `pass_10`)
-gave `SIGNOFF PASS milarite_stlf: 31 passed`, the locked goals included, and
-the project's own checks passed, 1 hour 42 minutes from the start.
-`signoff run --release` on its build passed too (`pass_10_release`, 31
-passed, record 22 of 22). `tb/pending` is empty. Later commits change only
-documents and records. Release 1.1 (`b26b322`) was the signed-off release
-before it.
+**Release 1.3 passes sign-off at both grades on its build, but a whole
+`make signoff` from an empty build folder at the commit that holds its views
+(`3b8d28f`) has not been run, so release 1.2 (`9a3c793`, run `pass_10`)
+stays the release signed off that way, at 850 MHz.** `make signoff` on a
+fresh clone of `7b03475` with an empty build folder (run `pass_12`, 2 hours
+35 minutes) built the layout. Its two verdicts failed only `rebuilt` and
+`record`, because release 1.2's Liberty and SDC views and recorded figures
+were still committed. Every other check and goal passed at both grades, and
+the project's own checks passed. With release 1.3's views committed
+(`3d73e57`), `signoff run --record` on the same build gave `SIGNOFF PASS
+milarite_stlf: 30 passed` and `SIGNOFF PASS milarite_stlf_1ghz: 30 passed`
+and wrote `runs/signoff.csv` (`3b8d28f`). `signoff run --release` on that
+build then passed at both grades (`pass_12_release`, 31 passed each, record
+22 of 22). The commits after `7b03475` change views, records and documents
+only. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
 | 1.0 | `707e221` | The first implementation | `make signoff` from an empty build folder (run `pass_5`): SIGNOFF PASS, 31 passed, and `signoff run --release` passed (`pass_5_release`) |
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
 | 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
+| 1.3 | `7b03475` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_12`): SIGNOFF FAIL at both grades on `rebuilt` and `record` alone, own checks passed, 2 hours 35 minutes; with the views and record committed, `signoff run --record` passed at both grades and `signoff run --release` passed at both (`pass_12_release`); the whole `make signoff` at `3b8d28f` has not run |
 
 Every release rebuilds from its commit with `make signoff` on a
 fresh clone whose `build` is an empty folder; their run records stay in
 `runs/`. ECO 1's patch, its layout stage and its sign-off configuration
 live at `b26b322` and left main when the RTL took the change.
+
+What release 1.3 changed:
+
+- A second sign-off configuration, `signoff/milarite_stlf_1ghz.toml`, judges
+  the same build at 1 GHz under the 1 GHz grade's limits. Both share
+  `signoff/milarite_stlf_common.toml`, and `make signoff` runs both and then
+  the project's own checks.
+- `func.sdc` and `shift.sdc` read the core period from `CORE_PERIOD_PS`,
+  which each configuration's modes and the flow set. The core port budgets
+  are shares of the period, rounded up to the picosecond (531, 471, 590 and
+  766 ps at 850 MHz; 451, 400, 502 and 651 ps at 1 GHz), and the bound
+  between the clocks is one core period (*Specification*, section Timing
+  budgets).
+- The flow implements at 1 GHz. The RTL and the synthesized netlist are
+  release 1.2's (53,599 cells). `make setup-census` classes the failing
+  endpoints with their depth, wire and the SLVT share that closing them by
+  threshold voltage alone takes. Release 1.2's routed database missed 1 GHz
+  by 124.1 ps on 600 endpoints, because its leakage recovery at 850 MHz had
+  taken back nearly every SLVT cell (0.07% left); implemented at 1 GHz every
+  one of those classes meets at global route (`pass_11`, `pass_12`).
+- The routed repair lets a hold cell on a setup path take a faster threshold
+  voltage while everything behind it keeps the hold margin at FF. Two RVT
+  hold cells had taken 226 ps of a match-vector input's 314 ps at SS.
+- The repair after global route buffers nets within 20% of the slew limit,
+  after one routed net read 325.9 ps against 320 ps.
+- The 1 GHz grade's power comes from the workload run made at a 1000 ps core
+  cycle by the testbench's own generator (`scripts/grade_vectors.py`,
+  `tb/vectors/workload_1ghz.*`), since the bench runs the period its vectors
+  carry.
+- `make views` writes the Liberty and SDC of each grade (the 1 GHz files
+  carry `_1ghz`); `make vt-check-final` holds the final netlist's SLVT share
+  to 35%; CI runs `make early` on both configurations.
+- The clock-tree hook's leaf detection and the routed repair's walk over a
+  path's cells are one procedure each.
 
 What release 1.2 changed:
 
@@ -76,45 +117,53 @@ What release 1.2 changed:
 - The flow's cleanups: the clock-tree hook lost an unused variable and
   estimates once, and the routed repair's duplicate loops were merged.
 
-Figures of release 1.2 (the sign-off runs of `pass_9` and `pass_10`, which gave
-the same figures) beside release 1.1's (the ECO sign-off of `pass_7`):
+Figures of release 1.3 (the sign-off runs of `pass_12`, on the layout that
+both grades share) beside release 1.2's at 850 MHz (`pass_9`); release 1.2 at
+1 GHz is the census of its routed database (`census_1_2`):
 
-| Target | Limit | Release 1.1 (`pass_7`) | Release 1.2 (`pass_9`) |
-|---|---|---|---|
-| Load PC to forwarded data | 4 cycles at most | 4 cycles, cycle-exact, every bench run | the same |
-| Match vector to verdict | 4 cycles at most | 3 cycles, cycle-exact, every bench run | the same |
-| Lookups with a prediction, loads per cycle | at least 87.5%, 2.0 | 87.5%, 2.0 (bench `workload`) | the same |
-| Setup at SS, TT and FF, both modes, extracted, 5% OCV | 0 ps; goal +30 ps at SS in func | +17.1 ps (func at SS) | +51.9 ps (func at SS) |
-| Hold at SS, TT and FF, both modes | 0 ps | +5.3 ps at FF | +1.1 ps at FF |
-| Clock latency, skew, port skew (SS) | port registers within 58.8 ps of the mean arrival | 300.5, 38.8, 22.5 ps | 297.8, 54.5, 33.3 ps |
-| Clock-pin slew at TT | 60 ps | 29.0 ps | 31.3 ps |
-| Power at TT, `workload` run | goal 42.5 mW | 42.66 mW (SRAMs 29.10 mW, estimates; clock network 3.68 mW) | 42.10 mW (SRAMs 29.11 mW, estimates; clock network 2.92 mW) |
-| Leakage at TT | - | 1.15 mW | 1.10 mW (standard cells 0.083 mW before the routed repair, 0.053 after) |
-| Cell area | goal 7,300 um² | 7,414.1 um² | 7,003.8 um² |
-| Hold cells in the final netlist | 2,300 (the project's own) | 4,070 | 1,060 |
-| Synthesis cells, placed cells | 100,000 | 53,750, 58,952 | 53,599, 55,905 |
-| Static IR drop | 3% per rail | 0.71% | 0.71% |
-| Routing, DRC, LVS | clean | clean | clean |
-| SLVT share | at most 35% | 6.19% of the final netlist's cells | 0.07% of the final netlist's cells |
-| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,763 (release 1.0), 51 min | 17,187, 51 min (`pass_10`) |
-| Wire length | - | 491,804 um | 494,854 um |
-| Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um, 58.4% placed | 218.16 x 109.08 um, 56.6% placed |
-| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 |
-| Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches |
+| Target | Limit | Release 1.2 (`pass_9`) | Release 1.3 at 850 MHz | Release 1.3 at 1 GHz |
+|---|---|---|---|---|
+| Load PC to forwarded data, match vector to verdict | 4 cycles at most | 4 and 3 cycles, cycle-exact, every bench run | the same RTL | the same RTL |
+| Lookups with a prediction, loads per cycle | at least 87.5%, 2.0 | 87.5%, 2.0 (bench `workload`) | the same | the same |
+| Setup at SS, func, extracted, 5% OCV | 0 ps; goal +30 ps | +51.9 ps; -124.1 ps at 1 GHz | +98.7 ps | +37.7 ps |
+| Hold at SS, TT and FF, both modes | 0 ps | +1.1 ps at FF | +2.7 ps at FF | +2.7 ps at FF |
+| Clock latency, skew, port skew (SS) | port registers within 58.8 ps of the mean arrival | 297.8, 54.5, 33.3 ps | 296.1, 61.0, 36.6 ps | the same |
+| Clock-pin slew at TT | 60 ps | 31.3 ps | 30.6 ps | the same |
+| Power at TT, workload run | - | 42.10 mW (clock network 2.92 mW) | 42.24 mW (SRAMs 29.10 mW, estimates; clock network 2.94 mW) | 47.72 mW (SRAMs 32.35 mW, estimates; clock network 3.45 mW) |
+| Leakage at TT, standard cells, before and after the routed repair | - | 0.083, 0.053 mW | 0.085, 0.061 mW | the same |
+| Cell area | goal 7,300 um² | 7,003.8 um² | 7,079.7 um² | the same |
+| Hold cells in the final netlist | 2,300 (the project's own) | 1,060 | 1,788 | the same |
+| Synthesis cells, placed cells | 100,000 | 53,599, 55,905 | 53,599, 56,778 | the same |
+| SLVT share, synthesized and final netlist | at most 35% | 13.62%, 0.07% | 13.62%, 1.49% | the same |
+| Static IR drop | 3% per rail | 0.71% | 0.71% | 0.79% |
+| Routing, DRC, LVS | clean | clean | clean | clean |
+| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,187, 51 min | 18,226; 80.8 min beside a second router for 43 min (66 min alone in `pass_11`) | the same |
+| Wire length | - | 494,854 um | 499,232 um | the same |
+| Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
+| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | the same |
+| Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
-`pass_10` took 1 hour 42 minutes from the empty folder to the end of the own
-checks, 51 minutes of it in the detailed route (7 iterations on 12 threads).
+`pass_12` took 2 hours 35 minutes from the empty folder to the end of the own
+checks. Its detailed route (80.8 minutes on 12 threads) shared the machine
+for 43 minutes with a second router; `pass_11`'s route of the same design
+alone took 66 minutes.
 
-CI on a clean clone with an empty HOME passed all six steps at `d1e9f0e` in
-8 minutes 2 seconds.
+CI on a clean clone with an empty environment and HOME passed all six steps at
+`7b03475` in 46 minutes 15 seconds, run at low priority beside two detailed
+routes; the later commits change views, records and documents only.
 
 Known weaknesses (none of them fails a check):
 
-- Hold at FF is +1.1 ps in release 1.2 (a `scan_in` capture timed in func
-  mode, then the `st0_data` captures at +2.7 ps), against 5.3 ps in release
-  1.1. The routed repair only swaps threshold voltages, aims at 5 ps and
-  stops after four rounds.
-- The mutant check's one survivor at release 1.2 (`!next_first_younger` stuck
+- Hold at FF is +2.7 ps in release 1.3 (an SRAM address input,
+  `u_lookup1.l1_pc[13]` into `u_lookup1.u_way0.u_macro`), against +1.1 ps in
+  release 1.2. The routed repair only swaps threshold voltages, aims at 5 ps
+  and stops after four rounds.
+- Release 1.3 has 1,788 hold cells against release 1.2's 1,060, most of the
+  growth on the `ld*`, `st*` and `mv*` input captures (1,506 against 851).
+  The count stays within 2,300; the cause was not traced.
+- Setup at 1 GHz is held by +37.7 ps at SS on the match-vector captures,
+  whose hold cells take part of the 314 ps that the port leaves.
+- The mutant check's one survivor at releases 1.2 and 1.3 (`!next_first_younger` stuck
   at 1 in slot 24's write decode) is a gap of the locked testbench:
   `store_order` puts the younger store of a one-cycle pair on pipe 0 only in
   odd slots (finding F2 in *Design review*). The testbench is locked for
@@ -122,11 +171,11 @@ Known weaknesses (none of them fails a check):
 - OpenROAD's `repair_timing` stopped with signal 11 in the global router's
   callback when its threshold-voltage move ran on a routed database
   (`pass_9`), so the routed repair makes its own moves.
-- In `func.sdc` the 1,176 ps limit between the clocks overrides the
-  multicycle on `scan_en` into the `ring_clk` flops, whose hold check is off;
-  the scan-enable report and the scan-shift assertion hold them to the
-  `core_clk` rule, which is looser than what the flow checks. The scan-shift
-  testbench has no delays, so its hold side catches only a change on an edge.
+- The `scan_en` paths into the `ring_clk` flops, whose hold check is off,
+  are held by the scan-enable report and the scan-shift assertion to the
+  `core_clk` rule of five cycles, as the flow now bounds them too. The
+  scan-shift testbench has no delays, so its hold side catches only a change
+  on an edge.
 - The `core_wait` run reaches the core side's wait for the ring request to
   fall after a reset only with the ring clock at 5 MHz, below the port
   table's 100 MHz (finding E3 in *Design review*).
@@ -148,8 +197,8 @@ Known weaknesses (none of them fails a check):
   condition, so a lost reset behind such an `if` can pass it. The mutant
   check's lost-reset mutants cover that case in the testbench.
 - The locked limits give `cells = 100000`, while the requirements plan about
-  50,000 cells; release 1.2 has 53,599 after synthesis, so nothing fails
-  under either.
+  50,000 cells; releases 1.2 and 1.3 have 53,599 after synthesis, so nothing
+  fails under either.
 - OpenROAD's worst slack lags the paths after many threshold-voltage swaps
   in one session (-574 ps against -12.9 ps on release 1.0's routed database),
   so the routed repair computes delays again before it reads any slack.
@@ -164,11 +213,12 @@ Python 3. `make model` also needs rumur from Debian's packages.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` |
-| `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model |
+| `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model (the 1 GHz workload's with `scripts/grade_vectors.py`) |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow, each stage saved under `build/flow` |
 | `make ci-place`, `make early`, `make floorplan-check` | CI's checks of the placed design |
-| `make shape-check`, `make vt-check` | Withdrawn SRAM shapes and the SLVT share |
+| `make shape-check`, `make vt-check`, `make vt-check-final` | Withdrawn SRAM shapes; the SLVT share of the synthesized and of the final netlist |
+| `make setup-census` | Failing setup endpoints at SS by class, with depth, wire and the SLVT share that closing each by threshold voltage takes |
 | `make scan-shift`, `make xcheck` | Scan shift through every chain of the netlist; four-state run of the RTL |
 | `make eco`, `make finish` | Routed repair by threshold-voltage swaps; fill, final report and GDS |
 | `make views`, `make handoff`, `make signoff` | Hand-off views and their committed copies; the whole sign-off from a clean checkout (hours, outside CI) |
@@ -192,9 +242,9 @@ only what changed.
 | `model/` | Reference model in Python, Murphi protocol models |
 | `flow/` | Constraints by mode, ORFS configuration, Tcl hooks, floorplan generator |
 | `scripts/` | Shape list, SLVT share, floorplan check, layout picture |
-| `signoff/` | Sign-off configuration and the specification's limits |
+| `signoff/` | Sign-off configurations of both grades, their shared part and the specification's limits |
 | `doc/` | Specification, interface, bank map, review, integration notes, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must reject |
-| `handoff/` | Committed hand-off views, generated by `make views` (release 1.2's, from `pass_9`; LEF and pin order byte-equal to release 1.0's) |
+| `handoff/` | Committed hand-off views, generated by `make views` (release 1.3's, from `pass_12`: Liberty and SDC of each grade, the 1 GHz ones as `milarite_stlf_1ghz_*`; LEF and pin order byte-equal to release 1.0's) |
 | `tests/faults/` | Planted faults of the high review findings, which the sign-off fault check must catch |
