@@ -149,8 +149,8 @@ for 43 minutes with a second router; `pass_11`'s route of the same design
 alone took 66 minutes.
 
 CI on a clean clone with an empty environment and HOME passed all six steps at
-`7b03475` in 46 minutes 15 seconds, run at low priority beside two detailed
-routes; the later commits change views, records and documents only.
+`7b6b3eb` in 9 minutes 50 seconds, alone on the machine (and at `7b03475` in
+46 minutes 15 seconds, at low priority beside two detailed routes).
 
 Known weaknesses (none of them fails a check):
 
