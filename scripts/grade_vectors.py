@@ -34,6 +34,15 @@ def main():
     env.sim.check_phases(env.cycle)
     core, ring = env.write_files(args.out)
     print("%-14s %6d core cycles %5d ring cycles, core period %d ps" % (args.name, core, ring, args.period_ps))
+
+    # the generator's own ring ledger, as its main() applies it to every run
+    problems, summary = gen_vectors.ring_ledger(env.ring.rows, env.node)
+    print("    ring: " + summary)
+    for text in problems[:10]:
+        print("    RING LEDGER: " + text)
+    if problems:
+        print("FAIL: ring ledger found %d problems in %s" % (len(problems), args.name))
+        return 1
     return 0
 
 
