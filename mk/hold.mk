@@ -44,3 +44,15 @@ leakage:
 	$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=1,$(ORFS)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/leakage.tcl \
 	  RUN_LOG_NAME_STEM=leakage_$(basename $(notdir $(LEAKAGE_ODB))) CORNERS=TC 'TC_LIB_FILES=$(LEAKAGE_TT_LIBS)' \
 	  LEAKAGE_ODB=$(abspath $(LEAKAGE_ODB))
+
+# hold cells by master after the clock tree's repair, the global-route repair
+# and in the final database; a missing database or none in the last fails
+HOLD_STAGES_DBS ?= $(addprefix $(FLOW_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.odb)
+
+.PHONY: hold-stages hold-stages-bad
+hold-stages:
+	HOLD_STAGES_DBS="$(abspath $(HOLD_STAGES_DBS))" openroad -no_init -exit scripts/hold_stages.tcl
+
+hold-stages-bad:
+	! $(MAKE) hold-stages HOLD_STAGES_DBS=build/hold/missing.odb
+	! $(MAKE) hold-stages HOLD_STAGES_DBS=$(FLOW_RESULTS)/3_place.odb
