@@ -464,13 +464,10 @@ Its views and recorded figures come from ``pass_9``, which ``pass_10``
 repeated exactly. The pending list is empty.
 
 For release 1.3, ``make signoff`` from an empty build folder on commit
-``7b03475`` (run ``pass_12``) built the layout and passed every check and goal
-at both grades but ``rebuilt`` and ``record``, which failed because release
-1.2's views and figures were still committed, and the project's own checks
-passed. With release 1.3's views (``3d73e57``) and figures (``3b8d28f``)
-committed, the sign-off runs on that build passed at both grades.
-The release runs on that build passed at both grades (``pass_12_release``). A whole ``make signoff`` from an empty build folder at the commit
-that holds the views has not been run for release 1.3.
+``0d9c391`` (run ``pass_13``) passed every check and goal at both grades
+with the project's own checks, and the release runs on its result passed at
+both grades (``pass_13_release``). Its views and recorded figures come from
+``pass_12``, which ``pass_13`` repeated exactly. The pending list is empty.
 
 These items stay open, and none of them fails a check:
 

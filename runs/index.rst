@@ -504,3 +504,25 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,079.7
      - ``pass_12.rst``
+   * - ``pass_13``
+     - ``0d9c391``, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off of both grades: SIGNOFF PASS at both, 31 passed each; own checks passed; 4 hours 27 minutes
+     - 56,778 placed
+     - +37.7 at 1 GHz, +98.7 at 850 MHz (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 after 7 iterations
+     - 7,079.7
+     - ``pass_13.rst``
+   * - ``pass_13_release``
+     - ``0d9c391``, ``signoff run --release`` of each grade on the build of ``pass_13``
+     - sign-off with the release bars: SIGNOFF PASS at both grades, 31 passed each, record 22 of 22
+     - 56,778 placed
+     - +37.7 at 1 GHz, +98.7 at 850 MHz (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0
+     - 7,079.7
+     - ``pass_13.rst``

@@ -15,37 +15,35 @@ grid, pipeline depth and function of release 1.2. Release 1.2 is the 850 MHz
 implementation, which carries the `pipe_off` field (CONTROL bits 3:2,
 *Interface and behaviour*, section Pipe off) in its RTL.
 
-![Routed layout of pass 12, release 1.3](runs/routed_pass_12.png)
+![Routed layout of pass 12 and pass 13, release 1.3](runs/routed_pass_12.png)
 
-*Routed layout of run `pass_12` (`make picture` on its final database): the
+*Routed layout of run `pass_12` (`make picture` on its final database; the
+picture of `pass_13`'s is byte for byte the same): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
 design's average density.*
 
 ## Status
 
-**Release 1.3 passes sign-off at both grades on its build, but a whole
-`make signoff` from an empty build folder at the commit that holds its views
-(`3b8d28f`) has not been run, so release 1.2 (`9a3c793`, run `pass_10`)
-stays the release signed off that way, at 850 MHz.** `make signoff` on a
-fresh clone of `7b03475` with an empty build folder (run `pass_12`, 2 hours
-35 minutes) built the layout. Its two verdicts failed only `rebuilt` and
-`record`, because release 1.2's Liberty and SDC views and recorded figures
-were still committed. Every other check and goal passed at both grades, and
-the project's own checks passed. With release 1.3's views committed
-(`3d73e57`), `signoff run --record` on the same build gave `SIGNOFF PASS
-milarite_stlf: 30 passed` and `SIGNOFF PASS milarite_stlf_1ghz: 30 passed`
-and wrote `runs/signoff.csv` (`3b8d28f`). `signoff run --release` on that
-build then passed at both grades (`pass_12_release`, 31 passed each, record
-22 of 22). The commits after `7b03475` change views, records and documents
-only. `tb/pending` is empty.
+**Release 1.3 is signed off at 850 MHz and at 1 GHz at commit `0d9c391`
+(run `pass_13`).** `make signoff` on a fresh clone of `0d9c391` with an
+empty build folder built the layout and gave `SIGNOFF PASS milarite_stlf: 31
+passed` and `SIGNOFF PASS milarite_stlf_1ghz: 31 passed`, and the project's
+own checks passed (scan shift through all 17 chains, scan-enable report,
+four-state run, shape check, SLVT share of the synthesized and final
+netlists, floorplan check, hold cells); it exited 0 after 4 hours 27
+minutes. `signoff run --release` on that build then passed at both grades
+(`pass_13_release`, 31 passed each, record 22 of 22). Every figure equals
+that of `pass_12`, whose build gave the committed views (`3d73e57`) and
+`runs/signoff.csv` (`3b8d28f`). The commits after `0d9c391` change documents
+and records only. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
 | 1.0 | `707e221` | The first implementation | `make signoff` from an empty build folder (run `pass_5`): SIGNOFF PASS, 31 passed, and `signoff run --release` passed (`pass_5_release`) |
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
 | 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
-| 1.3 | `7b03475` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_12`): SIGNOFF FAIL at both grades on `rebuilt` and `record` alone, own checks passed, 2 hours 35 minutes; with the views and record committed, `signoff run --record` passed at both grades and `signoff run --release` passed at both (`pass_12_release`); the whole `make signoff` at `3b8d28f` has not run |
+| 1.3 | `0d9c391` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_13`): SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 4 hours 27 minutes; `signoff run --release` passed at both (`pass_13_release`). Views and `runs/signoff.csv` come from `pass_12` (at `7b03475`), whose figures `pass_13` repeated exactly |
 
 Every release rebuilds from its commit with `make signoff` on a
 fresh clone whose `build` is an empty folder; their run records stay in
@@ -117,8 +115,8 @@ What release 1.2 changed:
 - The flow's cleanups: the clock-tree hook lost an unused variable and
   estimates once, and the routed repair's duplicate loops were merged.
 
-Figures of release 1.3 (the sign-off runs of `pass_12`, on the layout that
-both grades share) beside release 1.2's at 850 MHz (`pass_9`); release 1.2 at
+Figures of release 1.3 (the sign-off runs of `pass_13`, equal to those of
+`pass_12`, on the layout that both grades share) beside release 1.2's at 850 MHz (`pass_9`); release 1.2 at
 1 GHz is the census of its routed database (`census_1_2`):
 
 | Target | Limit | Release 1.2 (`pass_9`) | Release 1.3 at 850 MHz | Release 1.3 at 1 GHz |
@@ -137,16 +135,20 @@ both grades share) beside release 1.2's at 850 MHz (`pass_9`); release 1.2 at
 | SLVT share, synthesized and final netlist | at most 35% | 13.62%, 0.07% | 13.62%, 1.49% | the same |
 | Static IR drop | 3% per rail | 0.71% | 0.71% | 0.79% |
 | Routing, DRC, LVS | clean | clean | clean | clean |
-| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,187, 51 min | 18,226; 80.8 min beside a second router for 43 min (66 min alone in `pass_11`) | the same |
+| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,187, 51 min | 18,226; 116 min alone in `pass_13` (80.8 min in `pass_12` beside a second router for 43 min, 66 min alone in `pass_11`) | the same |
 | Wire length | - | 494,854 um | 499,232 um | the same |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
 | Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | the same |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
-`pass_12` took 2 hours 35 minutes from the empty folder to the end of the own
-checks. Its detailed route (80.8 minutes on 12 threads) shared the machine
-for 43 minutes with a second router; `pass_11`'s route of the same design
-alone took 66 minutes.
+`pass_13` took 4 hours 27 minutes from the empty folder to the end of the own
+checks, and its detailed route alone on 12 threads 1 hour 56 minutes, with
+the same markers after each iteration as `pass_12` (2 hours 35 minutes in
+all, a route of 80.8 minutes beside a second router) and `pass_11` (a route
+of 66 minutes alone). Its stages before and after the route took about 65
+minutes against about 32 in `pass_12`, and its sign-off runs about 20
+minutes each against about 10; the cause of the longer times was not
+traced.
 
 CI on a clean clone with an empty environment and HOME passed all six steps at
 `7b6b3eb` in 9 minutes 50 seconds, alone on the machine (and at `7b03475` in
@@ -160,7 +162,20 @@ Known weaknesses (none of them fails a check):
   and stops after four rounds.
 - Release 1.3 has 1,788 hold cells against release 1.2's 1,060, most of the
   growth on the `ld*`, `st*` and `mv*` input captures (1,506 against 851).
-  The count stays within 2,300; the cause was not traced.
+  `make hold-stages` places it at the repairs of the 1 GHz implementation.
+  After the clock tree the repair found 1,220 endpoints under its 10 ps hold
+  margin (release 1.2: 1,135), inserted 1,156 `HB4xp67` cells (1,024) and
+  stopped at +5.4 ps (+10.0 ps), since it inserts no cell that breaks setup
+  and the input captures' setup is thin at 1 GHz. The repair after global
+  route then found 498 endpoints under the margin (36) and inserted 634
+  `BUFx2_ASAP7_75t_L` (36), about 11 ps each at FF against an `HB4xp67`'s
+  40 ps. Of the final netlist's 665 buffers among the hold cells, 352 serve
+  `mv*`, 140 `st*` and 115 `ld*` captures. At sign-off the input captures
+  keep a median hold slack of 25 to 28 ps at FF, against 12 to 18 ps in
+  release 1.2 (`make hold-cells` on the build of `ad019cc`), so the
+  repairs' estimate asked for more than the extracted parasitics needed. A
+  smaller margin at global route was not tried, as it changes the flow. The
+  count stays within 2,300.
 - Setup at 1 GHz is held by +37.7 ps at SS on the match-vector captures,
   whose hold cells take part of the 314 ps that the port leaves.
 - The mutant check's one survivor at releases 1.2 and 1.3 (`!next_first_younger` stuck
@@ -187,6 +202,9 @@ Known weaknesses (none of them fails a check):
   ways at confidence 0 through training rule 1, and the other pipe forwards
   fewer of those loads until they stop sharing them (finding E1, seen in the
   reference model only; *Interface and behaviour*, section Pipe off).
+- Release 1.3's first-iteration markers (18,226) are counted but not placed
+  by layer and region: `make route-first-iteration` was not run on its
+  build.
 - The router, reading a routed database in a new session, judges the tapered
   pin wires of a net with a non-default rule at the rule's spacing
   (`eco1_2`).
@@ -224,6 +242,7 @@ Python 3. `make model` also needs rumur from Debian's packages.
 | `make views`, `make handoff`, `make signoff` | Hand-off views and their committed copies; the whole sign-off from a clean checkout (hours, outside CI) |
 | `make signoff-checks` | The project's own checks on the final database, which `make signoff` runs after the command whatever its verdict |
 | `make hold-cells` | Hold cells of a database by the endpoint class they serve, timed at FF |
+| `make hold-stages` | Hold cells by master after the clock tree's repair, the global-route repair and final (`HOLD_STAGES_DBS`) |
 | `make scan-enable-report`, `make macro-places` | The scan-enable tree against its multicycle; placed macros for the bank map |
 | `make leakage` | Leakage at TT and the threshold-voltage mix of a database (`LEAKAGE_ODB`) |
 | `make route-first-iteration`, `make route-markers` | The router's first iteration again alone, since it writes no report for it; its markers by type, layer and region |
