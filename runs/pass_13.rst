@@ -164,13 +164,41 @@ there, was not tried, since it changes a flow stage and needs a new run
 from the clock tree on. The count stays within the 2,300 of
 ``hold_cells``.
 
+First detailed-route iteration
+------------------------------
+
+``make route-first-iteration`` ran the router's first iteration again on
+this run's global-routed database, with the flow's arguments and 12 threads
+(12:40 to 13:04 after the release runs, the iteration 20 minutes 32
+seconds, beside CI for its first 21 minutes), and
+gave the same 18,226 markers. ``make route-markers`` places them by layer
+and region (die coordinates), beside ``pass_8``'s, the release 1.2
+development run with 17,356 markers that was last placed this way:
+
+.. code-block:: text
+
+   LAYER M2   9779      LAYER M3   3907      LAYER M4   2815      LAYER M5   549
+   LAYER M1    223      LAYER M6    278      LAYER M7     32      vias V2 to V6  643
+   REGION east            839 (4.6%) M2 483, M3 205, M4 138      pass_8:   965 (5.6%)
+   REGION west            533 (2.9%) M2 356, M3 129, M4 26       pass_8:   412 (2.4%)
+   REGION sram_row        802 (4.4%) M2 511, M3 171, M4 64       pass_8:   835 (4.8%)
+   REGION north          5072 (27.8%) M2 3102, M3 1087, M4 564   pass_8:  4449 (25.6%)
+   REGION middle        10980 (60.2%) M2 5327, M3 2315, M4 2023  pass_8: 10695 (61.6%)
+   BINS with markers 615, half of the markers in the 143 fullest (pass_8: 602, 140)
+
+The commonest remain M2 end-of-line keep-outs (4,449) and rechecks (3,002).
+The east strip of ``mv*`` captures, whose class gained the most hold cells
+(922 against 569), holds fewer markers than in ``pass_8`` (839 against 965);
+where those hold cells were placed was not measured;
+of the 870 more markers, the north band has 623, the middle 285 and the west
+edge of ``st*`` captures 121. The fullest bins (100 to 113 markers) lie at x 35
+to 100 um and y 55 to 80 um, in the middle region (``pass_8``: x 35 to 100
+um, y 70 to 85 um).
+
 Not run
 -------
 
-``make route-first-iteration`` and ``make route-markers`` were not run on
-this build, so release 1.3's first-iteration markers are counted (18,226) but
-not placed by layer and region. ``make worst-paths`` and ``make
-setup-census`` were not run again, since the sign-off figures equal
-``pass_12``'s; their tables in ``pass_12.rst`` stand. ``make picture`` on
-this run's final database gave a picture byte for byte equal to
-``routed_pass_12.png``.
+``make worst-paths`` and ``make setup-census`` were not run again, since the
+sign-off figures equal ``pass_12``'s; their tables in ``pass_12.rst`` stand.
+``make picture`` on this run's final database gave a picture byte for byte
+equal to ``routed_pass_12.png``.

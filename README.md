@@ -150,9 +150,14 @@ minutes against about 32 in `pass_12`, and its sign-off runs about 20
 minutes each against about 10; the cause of the longer times was not
 traced.
 
+Release 1.3's first-iteration markers lie 4.6% in the east strip of `mv*`
+captures, 2.9% on the west edge, 4.4% in the SRAM row, 27.8% in the north
+band and 60.2% in the middle (`make route-first-iteration` and `make
+route-markers` on `pass_13`'s build; `runs/pass_13.rst`).
+
 CI on a clean clone with an empty environment and HOME passed all six steps at
-`7b6b3eb` in 9 minutes 50 seconds, alone on the machine (and at `7b03475` in
-46 minutes 15 seconds, at low priority beside two detailed routes).
+`e889352` in 22 minutes 14 seconds, beside `make route-first-iteration` on 12
+threads (and at `7b6b3eb` in 9 minutes 50 seconds, alone on the machine).
 
 Known weaknesses (none of them fails a check):
 
@@ -202,9 +207,6 @@ Known weaknesses (none of them fails a check):
   ways at confidence 0 through training rule 1, and the other pipe forwards
   fewer of those loads until they stop sharing them (finding E1, seen in the
   reference model only; *Interface and behaviour*, section Pipe off).
-- Release 1.3's first-iteration markers (18,226) are counted but not placed
-  by layer and region: `make route-first-iteration` was not run on its
-  build.
 - The router, reading a routed database in a new session, judges the tapered
   pin wires of a net with a non-default rule at the rule's spacing
   (`eco1_2`).
