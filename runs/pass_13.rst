@@ -107,9 +107,9 @@ Figures
 The figures of both grades equal ``pass_12``'s, so the before-and-after
 table against release 1.2, the census and fix of each class, the five worst
 setup and hold paths of each mode at 1 GHz, the hold cells by class and the
-layout picture of ``pass_12.rst`` stand for this run too; the final netlist's
-hold cells, SLVT share and leakage below were read again on this run's
-build.
+layout picture of ``pass_12.rst`` stand for this run too. The hold cells
+and the SLVT shares were read again on this run's build (above and below);
+leakage was not measured again.
 
 Hold cells by stage
 -------------------
