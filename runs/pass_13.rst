@@ -189,9 +189,10 @@ development run with 17,356 markers that was last placed this way:
 The commonest remain M2 end-of-line keep-outs (4,449) and rechecks (3,002).
 The east strip of ``mv*`` captures, whose class gained the most hold cells
 (922 against 569), holds fewer markers than in ``pass_8`` (839 against 965);
-where those hold cells were placed was not measured;
-of the 870 more markers, the north band has 623, the middle 285 and the west
-edge of ``st*`` captures 121. The fullest bins (100 to 113 markers) lie at x 35
+where those hold cells were placed was not measured. Of the 870 more
+markers in all, the north band has 623 more, the middle 285 more and the west
+edge of ``st*`` captures 121 more, while the east strip has 126 and the SRAM
+row 33 fewer. The fullest bins (100 to 113 markers) lie at x 35
 to 100 um and y 55 to 80 um, in the middle region (``pass_8``: x 35 to 100
 um, y 70 to 85 um).
 
