@@ -56,12 +56,12 @@
       "+test=training",
       "+test=ring_regs",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=random_a",
-      "+test=random_b",
-      "+test=random_c",
+      "+test=random",
       "+test=pipe_off",
-      "+test=core_wait"
+      "+test=core_wait",
+      "+test=learn_hot",
+      "+test=hot_replay",
+      "+test=dead_set"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/Vstlf_tb
-BENCH_TESTS := workload flush store_order training ring_regs core_reset ring_reset random_a random_b random_c pipe_off core_wait
+BENCH_TESTS := workload flush store_order training ring_regs core_reset random pipe_off core_wait learn_hot hot_replay dead_set
 BENCH_RTL := rtl/stlf_pkg.sv $(filter-out rtl/stlf_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS := 1.176

@@ -214,6 +214,7 @@ class StlfModel:
         self.capture = None
         self.queue = []
         self.record = []
+        self.starve = 0
         self.last_write = -WRITE_GAP
         self.counters = [0] * 12
         self.control = CONTROL_RESET
@@ -271,7 +272,7 @@ class StlfModel:
                 write = (request.set, way, entry)
                 events[TRAIN_WRITES] += 1
                 self.last_write = cycle
-                self.record.append((cycle, request.set, record_tag, way, entry == 0))
+                self.record.append((cycle, request.set, record_tag, way, entry == 0, entry))
                 del self.record[:-RECORD_DEPTH - 1]
         table_written = sweep_set is not None or write is not None
 
@@ -329,8 +330,14 @@ class StlfModel:
                 pc, lqid, sqtail = inputs.ld[pipe]
                 l1[pipe] = Load(pipe, pc, lqid, sqtail, cycle)
 
-        # training queue, after any request that left in this cycle
+        # training queue, after any request that left in this cycle; a request whose set and tag a queued
+        # request or pipe 0's request of this cycle has is not enqueued
+        keys = {(item.set, item.tag) for item in self.queue}
         for request in requests:
+            key = (request.set, request.tag)
+            if key in keys:
+                continue
+            keys.add(key)
             if len(self.queue) < QUEUE_DEPTH:
                 self.queue.append(request)
             else:
@@ -517,8 +524,10 @@ class StlfModel:
             _, _, conf, old = fields[load.way]
             if unpredictable:
                 request.hit_entry = 0
+            elif pattern == old and conf == 3:
+                return lqid, replay, False, None
             elif pattern == old:
-                request.hit_entry = make_entry(load.tag, min(conf + 1, 3), pattern)
+                request.hit_entry = make_entry(load.tag, conf + 1, pattern)
             else:
                 request.hit_entry = make_entry(load.tag, 0, pattern)
         return lqid, replay, False, request
@@ -537,8 +546,15 @@ class StlfModel:
         if len({item[3] for item in tagged}) > 1:
             self.note("rule 1 finds the tag in two ways")
         if tagged:
-            way = tagged[-1][3] if Readings.rule1_newest else tagged[0][3]
-            entry = 0 if request.unpredictable else make_entry(request.tag, 0, request.pattern)
+            newest = tagged[-1] if Readings.rule1_newest else tagged[0]
+            way = newest[3]
+            valid, _, conf, pattern = entry_fields(newest[5])
+            if request.unpredictable:
+                entry = 0
+            elif valid and pattern == request.pattern:
+                entry = make_entry(request.tag, min(conf + 1, 3), request.pattern)
+            else:
+                entry = make_entry(request.tag, 0, request.pattern)
             return way, entry, self._record_tag(request, entry)
 
         # rule 2: a hit rewrites its own way
@@ -560,7 +576,12 @@ class StlfModel:
             candidates = [(request.conf[way], way) for way in eligible if request.conf[way] < protect]
             if candidates:
                 victim = min(candidates)[1]
+        if victim is None and self.starve == 3 and eligible:
+            # three allocations in a row found no victim: protection gives way
+            victim = min((request.conf[way], way) for way in eligible)[1]
+            self.starve = 0
         if victim is None:
+            self.starve = min(self.starve + 1, 3)
             return None
         entry = make_entry(request.tag, 0, request.pattern)
         return victim, entry, self._record_tag(request, entry)

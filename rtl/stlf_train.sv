@@ -76,6 +76,10 @@ module stlf_train
   logic [RECORDS-1:0][SET_BITS-1:0]     record_set;
   logic [RECORDS-1:0][TAG_BITS-1:0]     record_tag;
   logic [RECORDS-1:0][1:0]              record_way;
+  logic [RECORDS-1:0]                   record_valid;
+  logic [RECORDS-1:0][CONF_BITS-1:0]    record_conf;
+  logic [RECORDS-1:0][PATTERN_BITS-1:0] record_pattern;
+  logic [1:0]                           starve;
 
   // the head leaves the queue with a write or a drop
   logic leave;
@@ -94,13 +98,34 @@ module stlf_train
 
   assign remaining = fill - (PTR_BITS+1)'(leave);
   assign space = (PTR_BITS+1)'(DEPTH) - remaining;
-  assign take[0] = rq_valid[0] & (space != 0);
-  assign take[1] = rq_valid[1] & (space > (PTR_BITS+1)'(take[0]));
   assign tail = head + fill[PTR_BITS-1:0];
+
+  // A request whose set and tag a request that stays in the queue already has, or pipe 0's request of the same
+  // cycle, is not enqueued: the request ahead of it stands for it.
+  logic [DEPTH-1:0] staying;
+  logic [PIPES-1:0] queued;
+  logic [PIPES-1:0] admit;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++)
+      staying[e] = (PTR_BITS+1)'(PTR_BITS'(PTR_BITS'(e) - head - PTR_BITS'(leave))) < remaining;
+    for (int p = 0; p < PIPES; p++) begin
+      queued[p] = 1'b0;
+      for (int e = 0; e < DEPTH; e++)
+        if (staying[e] && queue[e].set == rq_set[p] && queue[e].tag == rq_tag[p])
+          queued[p] = 1'b1;
+    end
+    if (rq_valid[0] && rq_set[1] == rq_set[0] && rq_tag[1] == rq_tag[0])
+      queued[1] = 1'b1;
+  end
+
+  assign admit = rq_valid & ~queued;
+  assign take[0] = admit[0] & (space != 0);
+  assign take[1] = admit[1] & (space > (PTR_BITS+1)'(take[0]));
 
   logic [PIPES-1:0] refused;
 
-  assign refused = rq_valid & ~take;
+  assign refused = admit & ~take;
   assign ev_train_dropped = 2'(refused[0]) + 2'(refused[1]);
 
   // a training write in the last four cycles came after the lookup of a new request
@@ -130,26 +155,32 @@ module stlf_train
     candidate_writes = queue_writes[head + PTR_BITS'(leave)];
     candidate_valid = 1'b1;
     if (remaining == 0) begin
-      candidate = rq_valid[0] ? incoming[0] : incoming[1];
+      candidate = admit[0] ? incoming[0] : incoming[1];
       candidate_writes = COUNT_BITS'(gap <= GAP_BITS'(3));
-      candidate_valid = |rq_valid;
+      candidate_valid = |admit;
     end
   end
 
   // ways written since the candidate's lookup, newest record first
   logic [RECORDS-1:0] same_set;
   logic [RECORDS-1:0] same_tag;
+  logic [RECORDS-1:0] same_pattern;
   logic [WAYS-1:0]    written;
   logic               retag;
   logic [1:0]         retag_way;
+  logic               retag_same;
+  logic [CONF_BITS-1:0] retag_conf;
 
   always_comb begin
     written = '0;
     retag = 1'b0;
     retag_way = '0;
+    retag_same = 1'b0;
+    retag_conf = '0;
     for (int i = 0; i < RECORDS; i++) begin
       same_set[i] = (COUNT_BITS'(i) < candidate_writes) && record_set[i] == candidate.set;
       same_tag[i] = same_set[i] && record_tag[i] == candidate.tag;
+      same_pattern[i] = record_valid[i] && record_pattern[i] == candidate.pattern;
       if (same_set[i])
         written[record_way[i]] = 1'b1;
     end
@@ -157,6 +188,8 @@ module stlf_train
       if (same_tag[i]) begin
         retag = 1'b1;
         retag_way = record_way[i];
+        retag_same = same_pattern[i];
+        retag_conf = record_conf[i];
       end
   end
 
@@ -175,9 +208,20 @@ module stlf_train
   assign eligible = ~written;
   assign empty = eligible & ~candidate.ways_valid;
 
+  // After three allocations in a row found no victim, the next allocation that finds none takes the eligible way
+  // with the lowest confidence at any protect threshold, so a set whose ways are all protected still learns.
+  logic starved;
+  logic protected_only;
+
+  assign starved = starve == 2'd3;
+
   always_comb begin
-    for (int w = 0; w < WAYS; w++)
-      exposed[w] = eligible[w] && lookup_conf[w] < protect_threshold;
+    protected_only = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      exposed[w] = eligible[w] && (lookup_conf[w] < protect_threshold || starved);
+      if (eligible[w] && lookup_conf[w] < protect_threshold)
+        protected_only = 1'b0;
+    end
 
     for (int w = 0; w < WAYS; w++) begin
       least_conf[w] = exposed[w];
@@ -214,6 +258,8 @@ module stlf_train
     if (retag) begin
       write_ok = 1'b1;
       write_way = retag_way;
+      if (retag_same)
+        write_conf = (retag_conf == '1) ? retag_conf : retag_conf + 1'b1;
     end else if (candidate.hit) begin
       write_ok = ~written[candidate.way];
       write_way = candidate.way;
@@ -236,6 +282,13 @@ module stlf_train
   assign sweep_done = core_ready | (tbl_set == '1);
   assign resolve = sweep_done & candidate_valid & (gap >= GAP_BITS'(6)) & ~train_write;
 
+  // an allocation and whether it found a victim only because the count had reached three
+  logic allocation;
+  logic overridden;
+
+  assign allocation = ~retag & ~candidate.hit;
+  assign overridden = starved & ~|empty & protected_only & victim_found;
+
   // queue pointers and write spacing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,7 +297,12 @@ module stlf_train
       gap <= '1;
       train_write <= 1'b0;
       drop <= 1'b0;
+      starve <= '0;
     end else begin
+      if (resolve && allocation && !victim_found && !starved)
+        starve <= starve + 1'b1;
+      else if (resolve && allocation && overridden)
+        starve <= '0;
       head <= head + PTR_BITS'(leave);
       fill <= remaining + (PTR_BITS+1)'(take[0]) + (PTR_BITS+1)'(take[1]);
       if (train_write)
@@ -289,10 +347,16 @@ module stlf_train
         record_set[i] <= record_set[i-1];
         record_tag[i] <= record_tag[i-1];
         record_way[i] <= record_way[i-1];
+        record_valid[i] <= record_valid[i-1];
+        record_conf[i] <= record_conf[i-1];
+        record_pattern[i] <= record_pattern[i-1];
       end
       record_set[0] <= tbl_set;
       record_tag[0] <= write_tag;
       record_way[0] <= write_way_q;
+      record_valid[0] <= tbl_wdata[ENTRY_BITS-1];
+      record_conf[0] <= tbl_wdata[PATTERN_BITS +: CONF_BITS];
+      record_pattern[0] <= tbl_wdata[PATTERN_BITS-1:0];
     end
   end
 

@@ -320,12 +320,19 @@ module stlf_verify
   end
 
   // M2 training decision and request. The request is complete in M2, so it is registered a cycle early and the
-  // training queue takes it at the end of M3.
+  // training queue takes it at the end of M3. A hit whose entry already holds the actual pattern at the highest
+  // confidence would rewrite the entry as it stands, so it makes no request.
+  logic same;
+  logic settled;
+
+  assign same = pattern == m1_pattern;
+  assign settled = m1_hit & ~unpred & same & (m1_conf == '1);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       rq_valid <= 1'b0;
     else
-      rq_valid <= m1_valid & ~m1_error & replay & train_en & ~m1_blocked & (m1_hit | ~unpred);
+      rq_valid <= m1_valid & ~m1_error & replay & train_en & ~m1_blocked & (m1_hit | ~unpred) & ~settled;
   end
 
   always_ff @(posedge clk) begin
@@ -334,7 +341,7 @@ module stlf_verify
     rq_hit <= m1_hit;
     rq_way <= m1_way;
     rq_unpred <= unpred;
-    rq_same <= pattern == m1_pattern;
+    rq_same <= same;
     rq_conf <= m1_conf;
     rq_pattern <= pattern;
     rq_ways_valid <= m1_ways_valid;
