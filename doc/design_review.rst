@@ -63,8 +63,7 @@ expects the check that the sign-off configuration names for it to fail.
        response register is not reset. A request that meets an open access is
        passed on with its retry bit set.
      - Bench runs ``core_reset`` and ``ring_regs``, which fail with the
-       planted fault ``r3_ring_side_ignores_core_ready``; ``ring_reset``
-       passes with it. The sign-off crossing check (run ``pass_2_signoff``).
+       planted fault ``r3_ring_side_ignores_core_ready``. The sign-off crossing check (run ``pass_2_signoff``).
        Bench run ``core_wait`` reaches the core side's wait for the request
        to fall after a reset (E3) and also fails with the planted fault.
    * - R4
@@ -81,7 +80,7 @@ expects the check that the sign-off configuration names for it to fail.
        without data, then the index reused; a full queue retired in one
        cycle). ``messages_store.m``, which also found the head jump of S.
        Planted fault ``r4_no_age_guard`` (the age guard only), which
-       ``store_order`` and ``random_b`` catch and ``flush`` does not.
+       ``store_order`` and ``random`` catch and ``flush`` does not.
    * - R5
      - medium
      - A hot load in a loop misses on pipe 0 six cycles running. All six
@@ -232,11 +231,12 @@ the reach of one run.
        the reference model, and 0.8125 after pipe 0 is turned on again, for
        as long as the pipes share the loads. The first text described the
        loss as temporary.
-     - *Interface and behaviour*, section Pipe off, states the loss, that it
-       lasts while the pipes share loads, and that clearing ``CONTROL.train``
-       while a pipe is off avoids it. Rule 1 is release 1.0's and stays.
-     - No bench run; the figures are the reference model's. Listed in the
-       README as open.
+     - Since release 1.4 the queue takes one request for a set and tag, and
+       rule 1 raises a way whose pattern was written since the lookup (T1
+       and T2), so the replays of a pipe that is off raise the shared ways.
+       *Interface and behaviour*, section Pipe off, says so.
+     - No bench run shares loads between the pipes. The figures of the
+       failing case are release 1.1's reference model's.
    * - E2
      - low
      - The first text quoted forwarding figures for shared loads that no
@@ -284,11 +284,11 @@ The RTL is right in these cases, each reached by the bench runs named: a
 counter read in the cycle after its event is registered returns the event
 (``ring_regs`` and the random runs), a clearing write drops the event
 registered in the cycle before it and the event of its own cycle
-(``ring_regs`` and ``random_a`` to ``random_c``), a flush in the cycle before,
+(``ring_regs`` and ``random``), a flush in the cycle before,
 with or after store data for the same slot (``flush``), two stores for one
 slot in one cycle and a store for a slot whose write of the cycle before is
 still pending (``store_order``), the head passing a store in the cycle after
-its data (``random_a`` and ``random_b``, and in the data cycle itself only the
+its data (``random``, and in the data cycle itself only the
 directed run), a core reset in force while a slot write is pending
 (``core_reset``), and CONTROL bits 3:2 written while loads are in flight
 (``pipe_off``). With ``scan_en`` raised for single cycles outside shift, both
@@ -384,3 +384,104 @@ budgets and the crossing bound from the period (*Specification*, section
 Timing budgets), the flow, which implements and recovers leakage at 1 GHz, and
 the second sign-off configuration; both configurations' verdicts judge them.
 Finding F2's survivor stays open, since the testbench stays locked.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the training rules (*Interface and behaviour*, section
+Training). T1 to T3 were shown at the ports of release 1.3's RTL (``0d9c391``)
+with CONTROL 0x3 and THRESHOLD 0xd after the sweep, and are the reason for
+the change. The mended rules were then read against the requirements, the
+interface chapter and the RTL and model of commit ``7ef1ce3``, by working the
+cases below through the queue, the record of writes, rules 1 to 3 and the
+allocation count. The figures that the interface chapter states were counted
+again on the changed rules: the lookup, forwarding and verdict stages are
+unchanged (four cycles from load to data, three from match vector to verdict,
+two loads a cycle), and the write spacing of eight cycles, which keeps 7 of 8
+lookups unblocked, and the 40 cycles from lookup to write, which size the
+record at four writes, hold because the queue keeps its four entries and its
+write rule. The entry keeps its 64 bits. T4 to T6 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - One load every 1, 2, 3 or 5 cycles, each time with its own 4-byte
+       store at distance 1 whose data comes in time. Every request finds
+       the write of its own tag since its lookup, rule 1 writes confidence
+       0 each time, and all 120 verdicts are replay. A load learned at 12
+       cycles and then run every 2 cycles with three late stores in a row
+       is never forwarded again.
+     - Rule 1 writes min(c' + 1, 3) when the newest write of the tag left
+       a valid entry with the request's pattern A and confidence c'. The
+       record of writes keeps the written entry.
+     - Bench run ``learn_hot`` (104 to 118 of 120 kept, 115 of 120 after
+       the late stores), which fails on ``0d9c391``.
+   * - T2
+     - high
+     - Load H replays in every cycle with one pattern, because its store
+       data comes after its buffer read, beside load C of the other pipe
+       every 12 cycles. H's requests fill the queue and each entry that
+       frees, every write rewrites H's way at confidence 3, C is kept 0 of
+       125 times, and ``TRAIN_DROPPED`` rises by 1,184 in 1,500 cycles.
+       With the pipes swapped C is kept 0 of 60 at every period and phase
+       tried.
+     - The queue holds one request for a set and tag, and a later request
+       for the same entry, or pipe 1's for the entry of pipe 0's request in
+       the same cycle, is not enqueued. A hit whose pattern is right at
+       confidence 3 makes no request.
+     - Bench run ``hot_replay`` (121 of 125, ``TRAIN_DROPPED`` +0, and 55 to
+       59 of 60 or 61 with the pipes swapped), which fails on ``0d9c391``.
+   * - T3
+     - medium
+     - Four loads of one set reach confidence 3 and stop. A new load of
+       that set runs 60 times, every allocation is dropped
+       (``ALLOC_DROPPED`` +60), and it is never forwarded until a core
+       reset, at every setting of ``THRESHOLD.protect``.
+     - The allocation count: after three allocations in a row without a
+       victim, the next takes the eligible way with the lowest confidence.
+     - Bench run ``dead_set`` (55 of 60 kept, ``ALLOC_DROPPED`` +3), which
+       fails on ``0d9c391``. Its second and third parts check that an
+       allocation elsewhere and a rule 1 request leave the count alone.
+   * - T4
+     - medium
+     - Four loads of one set at confidence 3 keep running every 110 cycles
+       beside a fifth load of that set. After three dropped allocations the
+       fifth takes way 0, and from then on the load of way 0 and the fifth
+       evict each other, since each finds the other's new entry below the
+       protect threshold. The first load is kept 4 of 30 times and the
+       fifth 0 of 30. By rules 3 of release 1.3 the fifth load was never
+       allocated and the four kept their ways.
+     - None in the RTL. Without a record of use in the entry, a protected
+       way of a load that still runs cannot be told from one of a load that
+       has stopped, and T3 asks that the second becomes a victim. The cost
+       is stated in *Interface and behaviour*, section Training, Learning,
+       and listed in the README.
+     - Bench run ``dead_set``, last part (4, 30, 30, 30 and 0 of 30 kept).
+   * - T5
+     - low
+     - A load's actual pattern changes from distance 1 to distance 2 while
+       its request for distance 1 is queued. The request for distance 2 is
+       not enqueued, the entry is written with distance 1, and the load
+       replays once more before its next request writes distance 2.
+     - None. The cost is one more replay and write for each change of
+       pattern that falls inside the time from lookup to write.
+     - No run isolates it. The retraining cases of bench run ``training``
+       (distance 2 retrained to 1) pass with the change.
+   * - T6
+     - low
+     - New loads A and B of two protected sets allocate in turn, A first.
+       The count reaches 3 at A's second drop, so B's second allocation
+       takes a way, and A is allocated only once B no longer allocates. The
+       bound of four allocations holds only while the allocations of other
+       sets find their victims.
+     - None. The bound is stated with that condition in *Interface and
+       behaviour*, section Training, Learning.
+     - No bench run. Bench run ``dead_set`` has one new load at a time.

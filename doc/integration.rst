@@ -99,7 +99,8 @@ replay.
   doubleword that holds the load's lowest byte, whatever the load's size. A
   match bit is set only for a store that is older than the load and within W
   of its tail, and ``mvp_far[b]`` only when byte b is written by an older store
-  beyond the window and by none inside it. ``mvp_bytes`` names the bytes that
+  beyond the window and by none inside it, or every bit for a load that
+  crosses its doubleword, whose match bits are then free. ``mvp_bytes`` names the bytes that
   the load reads in that doubleword. An LSQ that ties it to 0 gets the
   checks over all eight bytes, so narrow loads then replay for bytes that they
   do not read. The encoding is in *Interface and behaviour*, section
@@ -119,6 +120,8 @@ replay.
   the queue and is valid in every cycle, including cycles without store
   traffic. The block invalidates every slot whose store is not at or after the
   head.
+- **Load tail.** ``ldp_sqtail`` is never older than ``st_head``. An LSQ that
+  retires in order never lets the head pass the tail of a load in flight.
 - **Queue size and window.** ``SQ_ENTRIES`` (S) is the LSQ's queue size and
   ``FWD_ENTRIES`` (W) the block's window. W must divide S, which is checked at
   elaboration, and every live store must be within S positions of the tail.
@@ -168,7 +171,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (850 MHz, 1176 ps, or 1 GHz, 1000 ps) enters at the centre of the
-north edge and ``ring_clk`` (100 MHz) at the centre of the south edge. The two
+north edge and ``ring_clk`` (5 to 100 MHz, see *Interface and behaviour*,
+section Core ready) at the centre of the south edge. The two
 are asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its own
 tree against it. The tree does not depend on the grade. In the sign-off runs of
@@ -187,9 +191,10 @@ budget and ``ring_rst_n`` from ``ring_clk`` with the ring budget. Either reset
 may be asserted alone. A core reset cancels every load and match vector in
 flight and starts the initialization sweep of 256 cycles, during which loads
 are accepted but get no prediction and ring requests get an error response. A
-request that the node has already taken when the core reset arrives is
-answered with one error response, so a requester that was not reset never
-waits without an answer. A ring reset leaves the core side running, and
+request that the node has already taken when the core reset arrives gets its
+response if the ring side has seen its ``ack`` when the synchronized ready flag
+falls, and the error response if it has not. Either way it is answered once,
+so a requester that was not reset never waits without an answer. A ring reset leaves the core side running, and
 discards a flit that is waiting in the node. The full behaviour is in
 *Interface and behaviour*, section Resets.
 

@@ -40,7 +40,8 @@ by a register, except ``scan_out`` in shift mode.
      - in
      - 1
      -
-     - Ring clock, 100 MHz, asynchronous to ``core_clk``
+     - Ring clock, 5 to 100 MHz (100 MHz in the timing budgets),
+       asynchronous to ``core_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -85,7 +86,8 @@ by a register, except ``scan_out`` in shift mode.
    * - ``ldp_sqtail``
      - in
      - SQ_BITS
-     - Store-queue tail at the load: index of the next store to be allocated
+     - Store-queue tail at the load: index of the next store to be
+       allocated, never older than ``st_head``
    * - ``fwdp_valid``
      - out
      - 1
@@ -165,7 +167,8 @@ by a register, except ``scan_out`` in shift mode.
      - in
      - 8
      - Bit b is set when byte b is written by an older store beyond the window
-       and by none inside it
+       and by none inside it, or every bit for a load that crosses its
+       doubleword, whose match bits are then free
    * - ``mvp_bytes``
      - in
      - 8
@@ -407,8 +410,8 @@ cancelled. The verdict appears on ``rvp_*`` in cycle m+3 with ``rvp_valid`` = 1
 and ``rvp_lqid`` = ``mvp_lqid``.
 
 - **Protocol error.** If there is no paired load, or its ID differs from
-  ``mvp_lqid``, the verdict is replay, ``PROTOCOL_ERRORS`` counts it and nothing
-  is trained.
+  ``mvp_lqid``, the verdict is replay, ``REPLAYS`` and ``PROTOCOL_ERRORS``
+  count it and nothing is trained.
 - **Youngest writer.** For each read byte b, the youngest writer is the slot j
   with ``mvp_match[b*W + j]`` set that has the smallest n, if any. With the
   tail's slot T = slot(sqtail), that is the highest set j below T, else the
@@ -451,8 +454,11 @@ request is made:
      - unpredictable
      - Clear way h (write an all-zero entry)
    * - hit
-     - A equals P
-     - Rewrite way h with confidence min(c + 1, 3)
+     - A equals P, c below 3
+     - Rewrite way h with confidence c + 1
+   * - hit
+     - A equals P, c = 3
+     - None
    * - hit
      - other
      - Write way h with A, confidence 0
@@ -468,9 +474,12 @@ way and a miss makes no request.
 
 The request enters the training queue at the end of cycle m+3. The queue holds
 four requests. When both pipes make a request in one cycle, pipe 0's is
-enqueued first. A request that finds no free entry, after any request that
-leaves the queue in the same cycle, is dropped and counted in
-``TRAIN_DROPPED``.
+enqueued first. The queue holds at most one request for a set and tag. A
+request whose set and tag equal those of a request that stays in the queue,
+or of pipe 0's request in the same cycle, is not enqueued and not counted,
+because the request ahead of it will write the same entry. A request that
+finds no free entry, after any request that leaves the queue in the same
+cycle, is dropped and counted in ``TRAIN_DROPPED``.
 
 **Write.** A training write may take place in cycle k when the queue held a
 request at the start of cycle k, the initialization sweep is over and no
@@ -479,15 +488,21 @@ resolved against the ways that training has written since its lookup (in
 cycles after the load's L1 cycle):
 
 1. If a way of the request's set was written since the lookup with the request's
-   tag, the request writes that way: an all-zero entry if A is unpredictable,
-   else A with confidence 0.
+   tag, the request writes the way of the newest such write. It writes an
+   all-zero entry if A is unpredictable. It writes A with confidence
+   min(c' + 1, 3) if that write left a valid entry with pattern A and
+   confidence c', and A with confidence 0 otherwise.
 2. Otherwise, a hit request is dropped if way h of its set was written since the
    lookup, and otherwise written as the table above says.
 3. Otherwise (an allocation), the eligible ways are those of the set not
    written since the lookup. The victim is the lowest eligible way that was
-   invalid at the lookup; else the eligible way with the lowest confidence at
+   invalid at the lookup, else the eligible way with the lowest confidence at
    the lookup below ``THRESHOLD.protect`` (lowest way on a tie). With no victim
-   the request is dropped.
+   the request is dropped and the *allocation count* rises by one, up to 3.
+   While the count is 3, an allocation that finds no such victim takes the
+   eligible way with the lowest confidence at the lookup (lowest way on a
+   tie) and sets the count to 0. It is dropped only when no way is eligible.
+   Rules 1 and 2 leave the count alone.
 
 A dropped request leaves the queue without a write and counts in
 ``ALLOC_DROPPED``; the next request can then be resolved in cycle k+1. A write
@@ -495,7 +510,26 @@ writes the entry into way w of the set in both copies at the end of cycle k,
 and counts in ``TRAIN_WRITES``. Loads whose L1 cycle is k are blocked. From the
 lookup to the write of a request is at most 40 cycles. At most one training
 write falls between the lookup and the enqueue, and one for each of the three
-requests ahead, so the block keeps a record of the last four writes.
+requests ahead, so the block keeps a record of the last four writes, each with
+its set, way, the request's tag and the entry written.
+
+**Learning.** A load that recurs with one actual pattern gains one step of
+confidence at each training write of its entry, however soon it recurs. Its
+first request allocates a way at confidence 0, and a later request whose
+lookup came before that write finds it under rule 1 and raises it, as a hit
+does. A request for an entry that is already queued is not enqueued, so a load
+that replays in every cycle takes one queue entry and, once its entry is at
+confidence 3 with the right pattern, no write cycles. A set whose four ways
+are protected, for example by loads that no longer run, takes a new load at
+its fourth allocation at most while the allocations of other sets find their
+victims. The way that it takes can belong to a load that still runs, which
+then competes with the new load for that way. With ``THRESHOLD`` at its reset value and no other load training its
+set, a load whose store data arrives in time is forwarded at every occurrence
+whose lookup follows the second training write of its entry and is not
+blocked. The bench runs ``learn_hot``, ``hot_replay``
+and ``dead_set`` check this for loads that recur every 1 to 12 cycles, for
+a load beside one that replays in every cycle on either pipe, and for new
+loads in sets whose ways are all at confidence 3.
 
 **Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
 is the first after the core reset, see Resets) every way of set i is written with an
@@ -526,27 +560,21 @@ empty.
 
 These replays train the table as any other replay does, when training is
 enabled and the lookup was not blocked. A hit whose pattern is right and names
-a store is also a replay here, so it rewrites its way with confidence
-min(c + 1, 3), where a used and confirmed prediction would have kept the data
-and made no request. Training writes go to both copies, and a load of either
-pipe whose L1 cycle is a write cycle is blocked, so the replays of a pipe that
-is off cost lookup cycles on both pipes. The limit of one write in eight
-cycles still holds, and requests beyond the queue's four entries are dropped
-and counted in ``TRAIN_DROPPED`` as usual.
+a store is also a replay here, so it raises its way's confidence by one, up to
+3, where a used and confirmed prediction would have kept the data and made no
+request. At confidence 3 such a hit makes no request. Training writes go to
+both copies, and a load of either pipe whose L1 cycle is a write cycle is
+blocked, so the replays of a pipe that is off cost lookup cycles on both pipes
+until its entries reach confidence 3. The limit of one write in eight cycles
+still holds, and requests beyond the queue's four entries are dropped and
+counted in ``TRAIN_DROPPED`` as usual.
 
-The other pipe shares the table, so a pipe that is off can also lower its
-forwarding. When both pipes make a request for the same entry in one cycle,
-the second request finds the way just written and writes it with confidence
-0 (rule 1 under Write). A pipe that is off replays every load whose bytes a
-store writes, so where both pipes run the same loads in the same cycles, such
-pairs recur and the shared ways stay at confidence 0. With
-``THRESHOLD.forward`` above 0 the other pipe then forwards fewer of those
-loads, and this lasts as long as the pipes keep running the same loads, also
-after the pipe is turned on again, because the requests of both pipes for an
-entry still meet and rule 1 still writes the second at confidence 0. Clearing
-``CONTROL.train`` while a pipe is off avoids it. In the bench run
+The other pipe shares the table. Where both pipes run the same loads, the
+queue takes one request for each shared entry, and rule 1 raises a way whose
+pattern was written since the lookup, so the replays of the pipe that is off
+raise the shared ways as the other pipe's own requests would. In the bench run
 ``pipe_off``, whose pipes run different loads, pipe 1 took 1.000 loads per
-cycle and forwarded 0.875 per cycle while pipe 0 was off, with 87.5% of
+cycle and forwarded 0.988 per cycle while pipe 0 was off, with 98.828% of
 lookups not blocked.
 
 The counters keep their definitions and add the events of both pipes.
@@ -633,7 +661,7 @@ at the edge after the access completes, ahead of any other flit.
      - REPLAYS
      - counter
      - 0
-     - Verdicts with replay
+     - Verdicts with replay, protocol errors included
    * - 8
      - PROTOCOL_ERRORS
      - counter
@@ -681,7 +709,7 @@ from registers.
      -
      - The same flit
    * - request for this node
-     - core not ready
+     - core not ready, whether or not an access is open
      - Error response: kind 3, retry 0, dest = src, src = id, same addr,
        data 0
    * - request for this node
@@ -753,7 +781,11 @@ reading the response register and loads an error response as the waiting flit
 0). This takes precedence over loading a response at the same edge, also when
 the core side performed the access before its reset. Every request that the
 node takes is therefore answered once, by a response or an error response. The
-response register is never reset.
+response register is never reset. The ready flag is low for at least the 256
+cycles of the sweep, so the period of ``ring_clk`` must be shorter than that
+time (256 ns at 1 GHz). A longer period can sample the flag high on both sides
+of its low pulse, and the ring side then never abandons an open access while
+the core side waits to see ``req`` low.
 
 Resets
 ------
@@ -766,8 +798,8 @@ at the edge that ends the cycle, no core-side input is accepted at that edge,
 and ``fwdp_valid`` and ``rvp_valid`` are 0 in the cycle that follows.
 
 The core reset cancels every load and match vector in flight, invalidates every
-buffer slot, empties the training queue and its record of writes, clears the
-counters, sets CONTROL and THRESHOLD to their reset values, and drops ``ack``
+buffer slot, empties the training queue and its record of writes, sets the
+allocation count to 0, clears the counters, sets CONTROL and THRESHOLD to their reset values, and drops ``ack``
 and the ready flag. Cycle 0 is the first cycle in which the core reset is no
 longer in force, which is the second cycle with ``core_rst_n`` high. Loads,
 stores and match vectors are accepted from cycle 0, and the initialization
@@ -806,7 +838,8 @@ Order of requests on one resource
    * - Training write in cycle k and lookup of that set in cycle k+1
      - The lookup sees the written entry
    * - Both pipes on one PC, both mispredicted
-     - Pipe 0's request allocates; pipe 1's updates the same way (rule 1)
+     - Pipe 0's request is enqueued and pipe 1's is not (one request for a
+       set and tag)
    * - Two requests in one cycle
      - Pipe 0's is enqueued first
    * - Ring write and counter event in one cycle
@@ -814,7 +847,10 @@ Order of requests on one resource
    * - Ring access during a core reset
      - Error response from the ring side
    * - Core reset during an open access
-     - The access is discarded and the ring side sends an error response
+     - A request whose ``ack`` the ring side saw before the synchronized
+       ready flag fell gets its response, with the data read before the
+       reset or for a performed write. Otherwise the access is discarded and
+       the ring side sends an error response. Either way it is answered once
    * - Response and a flit for another node in one ring cycle
      - The response leaves first and the flit one ring cycle later
    * - Ring reset during an open access

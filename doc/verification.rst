@@ -50,10 +50,9 @@ holds a defined value before the ring reset ends.
 
 Where the specification leaves a choice, the model takes the reading below.
 All readings are kept in one class of the model. The model notes the cycles in
-which one of the first three readings decides an output, and the generator
-lists them for each run. ``core_reset`` reaches the third in five cycles, and
-``random_b`` and ``random_c`` in one each. ``random_a`` reaches the first in
-one cycle, and no run reaches the second.
+which one of the first two readings decides an output, and the generator
+lists them for each run. ``core_reset`` reaches the second in five cycles and
+``random`` in one. ``random`` reaches the first in two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +62,9 @@ one cycle, and no run reaches the second.
      - Reading
    * - Tag in the record of writes for a write that clears a way
      - The request's tag, so that rule 1 also matches a cleared way
-   * - Rule 1 finds the request's tag in two ways of the set
-     - The way of the newer write
    * - Fall of the synchronized ready flag
      - The second synchronizer stage reads low at this edge and read high at
        the previous one
-   * - ``REPLAYS`` and protocol errors
-     - A protocol error is a verdict with replay and counts in ``REPLAYS``
    * - Held kind, address and data after a ring reset
      - Kept. With these clock periods the core side always serves a request
        before the next ring edge, so this cannot be observed
@@ -92,10 +87,10 @@ written only beyond the window set ``mvp_far``. At most S stores are live.
 
 Load programs repeat a body of 8 cycles. A load that always reads the store
 at the same distance has a fixed pattern and is learned, and a load with a new
-PC in every pass misses and asks for an allocation. Because rule 1 writes
-confidence 0, a PC whose requests are still queued when it misses again does
-not gain confidence, so the runs teach the fixed loads one at a time before
-the other traffic starts.
+PC in every pass misses and asks for an allocation. The runs teach the fixed
+loads before the other traffic starts. A load gains one step of confidence at
+each training write of its entry, also when it recurs while its first request
+is still queued, so a few passes of the body are enough.
 
 The ring side is a sender that waits for the response of each access, sends
 a request again two ring cycles after it came back with retry set, and gives
@@ -184,7 +179,7 @@ Runs
        queue retired in one cycle; the wrap bit of a slot's index; mixed
        traffic with random flushes.
    * - ``store_order``
-     - 2,773
+     - 2,765
      - Older store data after younger data for the same slot, 1 to 4 cycles
        later and in the same cycle on either pipe, with full and partial
        masks; the younger store replacing the older one; one index on both
@@ -195,7 +190,7 @@ Runs
        after the younger one's on either pipe, with loads naming each store;
        mixed traffic with data out of order.
    * - ``training``
-     - 6,595
+     - 6,561
      - Confidence climbing to a forward threshold of 3; distance 2 retrained
        to 1 and distance 3 at offset 4 retrained to 1 at offset 0; one PC
        looping on both pipes and missing, then three more tags in its set;
@@ -210,13 +205,19 @@ Runs
        a 4-byte store; ``mvp_bytes`` = 0; every size 1 to 8 at every offset
        over four writers of one doubleword and a store in the next.
    * - ``ring_regs``
-     - 5,911
+     - 8,035
      - Error responses during the sweep; every address read and the
        writable ones written with bits outside their fields; enables and
        thresholds changed under traffic; every counter cleared under traffic
        and read back; 80 ring cycles with a flit in every cycle while reads
        and a write are answered; requests retried while an access is open; responses of both kinds addressed to
-       this node; a request that arrives with retry set.
+       this node; a request that arrives with retry set. Then, from its
+       own seed, the ring resets: alone in mid-traffic with a request in the
+       first ring cycle after it; during the core side's half of a write and
+       while a response waits; after the core side served a read, with
+       requests in the first ring cycle after it; a ring reset in the cycle
+       after a response left under a flit in every cycle, which discards the
+       waiting flit; a long reset under traffic.
    * - ``core_reset``
      - 7,063
      - Core reset alone in mid-traffic, with loads, store data, a match vector
@@ -227,34 +228,21 @@ Runs
        before a reset not forwarded after it; core reset 0 to 40 core cycles
        after a ring read is taken, with a flit in every ring cycle; a PC that
        misses twice beside a learned way (training rule 1).
-   * - ``ring_reset``
-     - 2,113
-     - Ring reset alone in mid-traffic with a request in the first ring cycle
-       after it; during the core side's half of a write and while a response
-       waits; after the core side served a read, with requests in the first
-       ring cycle after it; a ring reset in the cycle after a response left
-       under a flit in every cycle, which discards the waiting flit; a long
-       reset under traffic.
-   * - ``random_a``
-     - 5,170
-     - Dense load programs: four tags in each of four sets, sources in every
-       way, on both pipes in turn, doublewords written by up to three stores,
-       and an odd number of stores per pass so that every slot is predicted.
-       Calm passes alternate with disturbed ones (data delays and order,
-       late data, flushes, load tails behind the queue tail, protocol errors,
-       random enables and thresholds), and a new program is learned after
-       each disturbance.
-   * - ``random_b``
-     - 3,750
-     - A random load program with new-PC misses that keep the training queue
-       busy, the same disturbances, and core and ring resets at random
-       points.
-   * - ``random_c``
-     - 4,473
-     - As ``random_a`` with another seed, with a core or ring reset after
-       every disturbance.
+   * - ``random``
+     - 13,240
+     - Three parts, each from its own seed. The first has dense load programs:
+       four tags in each of four sets, sources in every way, on both pipes in
+       turn, doublewords written by up to three stores, and an odd number of
+       stores per pass so that every slot is predicted. Calm passes alternate
+       with disturbed ones (data delays and order, late data, flushes, load
+       tails behind the queue tail, protocol errors, random enables and
+       thresholds), and a new program is learned after each disturbance. The
+       second has a random load program with new-PC misses that keep the
+       training queue busy, the same disturbances, and core and ring resets at
+       random points. The third is as the first with another seed, with a
+       core or ring reset after every disturbance.
    * - ``pipe_off``
-     - 6,956
+     - 6,922
      - A full store and a learned load on both pipes in every cycle, at a
        forward threshold of 0. Each pipe turned off and on under traffic,
        both pipes off, both bits swapped in one write, and the bits with
@@ -273,6 +261,30 @@ Runs
        and the sweep, the core side waits 81 and 49 cycles with ``req`` high
        and the core ready, the ring side abandons the access with an error
        response, and CONTROL still reads 3.
+   * - ``learn_hot``
+     - 4,335
+     - One load alone, 120 times every 1, 2 (the pipes alternating), 3, 5, 6
+       and 12 cycles, each time with its own 4-byte store at distance 1
+       allocated two cycles before the load and its data in the cycle before.
+       Then a load learned at 12 cycles runs every 2 cycles, with the store
+       data of three occurrences in a row after the load's buffer read.
+       Prints the loads kept.
+   * - ``hot_replay``
+     - 14,209
+     - A load that replays in every cycle, because its store's data comes
+       three cycles after it, beside a load of the other pipe with its data
+       in time: every 12 cycles with the hot load on pipe 0, and every 8, 12,
+       24 and 48 cycles at two or three phases with the hot load on pipe 1.
+       Prints the loads kept and the requests dropped.
+   * - ``dead_set``
+     - 7,035
+     - Four loads of one set raised to confidence 3, two of them by replays
+       with late data, which then stop. A new load of that set runs 60
+       times. The same with an allocation in an empty set between the new
+       load's second and third attempts, and with a request of the load that
+       has just taken a way, looked up before that write, ahead of a second
+       new load. Last, four loads at confidence 3 that keep running beside a
+       fifth of their set. Prints the loads kept and ``ALLOC_DROPPED``.
 
 The random runs issue loads of random size and offset, some of them across a
 doubleword, and protocol-error match vectors with random ``mvp_bytes``.
@@ -281,11 +293,48 @@ doubleword, and protocol-error match vectors with random ``mvp_bytes``.
 outside the fields is set and the traffic behind the second write has both
 pipes on.
 
-Because rule 1 writes confidence 0, the replays of a pipe that is off bring
-the entries of its loads back to confidence 0, and at the reset threshold such
-a load is not forwarded again until it has been learned anew. ``pipe_off``
-therefore sets a forward threshold of 0 for its checks of the first load after
-each write.
+``pipe_off`` sets a forward threshold of 0, so that its checks of the first
+load after each write see a forwarding entry from its first training write.
+
+Each training run checks the rule of *Interface and behaviour* (section
+Training, Learning) in the generator: every occurrence whose store data is in
+time, whose lookup follows the second training write of its entry and is not
+blocked must keep its forwarded data, and ``dead_set`` also checks that each
+new load takes a way after exactly three dropped allocations. The last part of
+``dead_set`` has no such check, since its loads compete for a way. The loads kept,
+from the generator's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Kept
+   * - ``learn_hot``
+     - Every 1, 2, 3, 5, 6 and 12 cycles
+     - 104, 111, 115, 117, 116 and 118 of 120
+   * - ``learn_hot``
+     - Learned at 12, then every 2 with three late
+     - 115 of 120
+   * - ``hot_replay``
+     - Hot load on pipe 0, the other every 12 cycles
+     - 121 of 125, ``TRAIN_DROPPED`` +0
+   * - ``hot_replay``
+     - Hot load on pipe 1, the other every 8, 12, 24 and 48 cycles
+     - 55 to 59 of 60 or 61 at every period and phase
+   * - ``dead_set``
+     - New load in a set of four ways at confidence 3
+     - 55 of 60, ``ALLOC_DROPPED`` +3
+   * - ``dead_set``
+     - Four running loads at confidence 3 and a fifth, 30 times each
+     - 4, 30, 30, 30 and 0 of 30, ``ALLOC_DROPPED`` +3
+
+In the other parts, the occurrences not kept are the first of each load, which
+miss or hit below the forward threshold, those with late data, and those whose
+lookup a training write blocked. In the last part the fifth load takes way 0
+from the first running load after three dropped allocations, and from then on
+the two evict each other, because each finds the other's new entry below
+``THRESHOLD.protect`` (*Design review*, T4).
 
 At the ring period of the port table the ring side sees the ready flag fall
 within three ring cycles and drops every open request long before the sweep
@@ -307,7 +356,7 @@ cycles, and ``ring_out_flit`` is 0 when ``ring_out_valid`` is 0. It reads the
 model's expected outputs, so the RTL meets the same checks through the
 testbench's cycle-by-cycle comparison.
 
-All twelve runs together are 56,540 core cycles and take about 1.2 s in
+All twelve runs together are 81,901 core cycles and take about 3 s in
 Verilator at RTL.
 
 Of the mutants drawn by the sign-off check, the vectors leave one alive, and it
@@ -365,14 +414,14 @@ of ``fwd1_valid`` with ``fwd1_bytes`` not 0, over 2,048 cycles.
      - 1.000
      - 1.000
    * - Pipe 0 off
-     - 87.5%
+     - 98.828%
      - 1.000
-     - 0.875
+     - 0.988
 
-With pipe 0 off every one of its loads replays and trains, and its requests
-keep the training queue full, so a training write every 8 cycles blocks the
-lookups of both pipes. Pipe 1 still has a load accepted in every cycle but
-loses the prediction of one load in eight.
+With pipe 0 off every one of its loads replays. Each replay of a learned load
+raises its entry by one step, and once the entry is at confidence 3 it makes
+no request. The 1.172% of lookups that are blocked (48 of 4,096, both pipes'
+loads in 24 write cycles) are the only predictions that pipe 1 loses.
 
 Planted faults
 --------------
@@ -420,6 +469,15 @@ project and expects the run named below to fail.
    * - ``pipe_off_gates_other_pipe.patch``
      - Each ``pipe_off`` bit turns off the other pipe
      - ``pipe_off``
+   * - ``t1_rule1_writes_confidence_zero.patch``
+     - T1. Rule 1 writes confidence 0 whatever the recorded entry
+     - ``learn_hot``
+   * - ``t2_duplicate_requests_queued.patch``
+     - T2. The queue takes any number of requests for one set and tag
+     - ``hot_replay``
+   * - ``t3_no_allocation_count.patch``
+     - T3. Protection never gives way to the allocation count
+     - ``dead_set``
 
 Running
 -------

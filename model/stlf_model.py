@@ -21,22 +21,18 @@ READ, WRITE, RESPONSE, ERROR = 0, 1, 2, 3
 class Readings:
     """Readings chosen where Interface and behaviour leaves a choice.
 
-    Each is used in exactly one place below. Where one of the first four
+    Each is used in exactly one place below. Where one of the first three
     decides an output, the model adds a note to StlfModel.notes, so that a
     generator can report which stimulus depends on it.
     """
 
     # the record of writes keeps the request's tag for a write that clears a way
     clear_keeps_tag = True
-    # with two records of the request's set and tag, rule 1 takes the newer one
-    rule1_newest = True
     # the ring side sees the ready flag fall when the second synchronizer
     # stage reads low after reading high at the previous edge
     fall_on_second_stage = True
     # a ring reset leaves the held kind, address and data of a request alone
     ring_reset_keeps_held = True
-    # REPLAYS also counts the replay verdicts of protocol errors
-    replays_count_errors = True
     # the core_clk synchronizer of req is not reset by a core reset
     core_sync_runs_in_reset = True
 
@@ -296,7 +292,7 @@ class StlfModel:
                 continue
             lqid, replay, error, request = self._verdict(item, control)
             rv[pipe] = (1, lqid, replay)
-            if replay and (not error or Readings.replays_count_errors):
+            if replay:
                 events[REPLAYS] += 1
             if error:
                 events[PROTOCOL_ERRORS] += 1
@@ -546,7 +542,7 @@ class StlfModel:
         if len({item[3] for item in tagged}) > 1:
             self.note("rule 1 finds the tag in two ways")
         if tagged:
-            newest = tagged[-1] if Readings.rule1_newest else tagged[0]
+            newest = tagged[-1]
             way = newest[3]
             valid, _, conf, pattern = entry_fields(newest[5])
             if request.unpredictable:

@@ -75,6 +75,18 @@ fails = "bench:run/test=pipe_off"
 patch = "tests/faults/pipe_off_gates_other_pipe.patch"
 fails = "bench:run/test=pipe_off"
 
+[[fault]]
+patch = "tests/faults/t1_rule1_writes_confidence_zero.patch"
+fails = "bench:run/test=learn_hot"
+
+[[fault]]
+patch = "tests/faults/t2_duplicate_requests_queued.patch"
+fails = "bench:run/test=hot_replay"
+
+[[fault]]
+patch = "tests/faults/t3_no_allocation_count.patch"
+fails = "bench:run/test=dead_set"
+
 [[rebuilt]]
 committed = "handoff/milarite_stlf.lef"
 built = "build/views/milarite_stlf.lef"
