@@ -445,8 +445,9 @@ write rule. The entry keeps its 64 bits. T4 to T6 come from that reading.
        that set runs 60 times, every allocation is dropped
        (``ALLOC_DROPPED`` +60), and it is never forwarded until a core
        reset, at every setting of ``THRESHOLD.protect``.
-     - The allocation count: after three allocations in a row without a
-       victim, the next takes the eligible way with the lowest confidence.
+     - The allocation count: once three allocations have found no victim
+       since the last override, the next that finds none takes the eligible
+       way with the lowest confidence.
      - Bench run ``dead_set`` (55 of 60 kept, ``ALLOC_DROPPED`` +3), which
        fails on ``0d9c391``. Its second and third parts check that an
        allocation elsewhere and a rule 1 request leave the count alone.

@@ -46,9 +46,10 @@ Models
    * - ``pipeline.m``
      - Both table copies, the L1 lookup of both pipes, blocking by a training
        write or the initialization sweep, verdicts that make requests, the
-       training queue with overflow, one write in eight cycles, the rules 1
-       to 3 of the write against the ways written since the lookup, victim
-       choice with ``THRESHOLD.protect`` = 3, core reset and sweep.
+       training queue with one request per set and tag and with overflow, one
+       write in eight cycles, the rules 1 to 3 of the write against the ways
+       and entries written since the lookup, victim choice with
+       ``THRESHOLD.protect`` = 3, the allocation count, core reset and sweep.
      - No set hits in two ways with one tag; the two copies are equal.
    * - ``verdict.m``
      - One load PC and its table entry over many executions. Each execution
@@ -85,8 +86,9 @@ store that writes it, or from the cache when no store does.
 In ``pipeline.m`` the buffer, the match vector and the verdict are replaced by
 a free choice at m+3: no request, or a request with any actual pattern (two
 patterns or unpredictable), which covers every request the table can receive.
-The ways written since a request's lookup are kept with the request, which is
-what the record of the last four writes must reproduce.
+The ways written since a request's lookup, and the entry of the newest write
+of its tag, are kept with the request, which is what the record of the last
+four writes must reproduce.
 
 Results
 -------
@@ -114,8 +116,8 @@ Results
      - No error
    * - ``messages_load.m``
      - before
-     - 382
-     - 415
+     - 472
+     - 513
      - 0
      - Error: verdict while ``core_rst_n`` is low
    * - ``messages_load.m``
@@ -126,9 +128,9 @@ Results
      - No error
    * - ``pipeline.m``
      - adopted
-     - 3,643,453
-     - 47,358,830
-     - 63
+     - 1,346,021
+     - 17,995,230
+     - 23
      - No error
    * - ``verdict.m``
      - crossing loads as they stand
@@ -243,7 +245,15 @@ Left out
   between its L1 cycle and its verdict. With four entries it did not finish
   within five minutes (more than 50 million states). Queue overflow is
   therefore checked at a depth of two. The two-pipe order of requests in one
-  cycle is in the model but not reached, because only one load is in flight.
+  cycle, and the second pipe's request for the set and tag of the first, are
+  in the model but not reached, because only one load is in flight.
+- With two tags in two ways an allocation always finds a victim, so the
+  allocation count stays at 0 and its override is not reached. With three
+  tags the model did not finish within 25 minutes. The properties concern
+  tags and copies, so a rule 1 that raises the confidence without comparing
+  patterns and a queue that takes duplicate requests both pass. The
+  confidence and the queue are judged by the bench runs ``learn_hot``,
+  ``hot_replay`` and ``dead_set``.
 - The claim that at most four training writes fall between a lookup and its
   write (so that four recorded writes suffice) and the 40-cycle bound are not
   checked; the counter that checked them made the model too large.

@@ -573,7 +573,7 @@ class StlfModel:
             if candidates:
                 victim = min(candidates)[1]
         if victim is None and self.starve == 3 and eligible:
-            # three allocations in a row found no victim: protection gives way
+            # three allocations have found no victim since the last override: protection gives way
             victim = min((request.conf[way], way) for way in eligible)[1]
             self.starve = 0
         if victim is None:

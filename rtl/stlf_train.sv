@@ -208,8 +208,8 @@ module stlf_train
   assign eligible = ~written;
   assign empty = eligible & ~candidate.ways_valid;
 
-  // After three allocations in a row found no victim, the next allocation that finds none takes the eligible way
-  // with the lowest confidence at any protect threshold, so a set whose ways are all protected still learns.
+  // Once three allocations have found no victim since the last override, the next one that finds none takes the
+  // eligible way with the lowest confidence at any protect threshold, so a set of protected ways still learns.
   logic starved;
   logic protected_only;
 

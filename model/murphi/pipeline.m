@@ -31,9 +31,13 @@ type
     tag: tag;
     hit: boolean;
     hit_way: way;
+    -- the hit entry as the lookup saw it, needed only up to the verdict
+    hit_conf: confidence;
+    hit_pattern: 1..PATTERNS;
     actual: pattern;
     written: array[way] of boolean;
     last_tag_way: 0..WAYS;
+    last_tag_entry: entry;
     remaining: 0..4;
     pipe: 0..1;
   end;
@@ -44,6 +48,7 @@ var
   quiet: 0..SPACING-1;
   queue: array[0..QUEUE-1] of request;
   flight: array[0..IN_FLIGHT-1] of request;
+  starve: 0..3;
 
 procedure clear_entry(var e: entry);
 begin
@@ -59,20 +64,24 @@ begin
   undefine r.tag;
   undefine r.hit;
   undefine r.hit_way;
+  undefine r.hit_conf;
+  undefine r.hit_pattern;
   undefine r.actual;
   undefine r.written;
   undefine r.last_tag_way;
+  undefine r.last_tag_entry;
   undefine r.remaining;
   undefine r.pipe;
 end;
 
 -- record of writes, kept per request as the ways written since its lookup
-procedure note_write(var r: request; w: way; t: tag);
+procedure note_write(var r: request; w: way; t: tag; e: entry);
 begin
   if r.valid then
     r.written[w] := true;
     if r.tag = t then
       r.last_tag_way := w;
+      r.last_tag_entry := e;
     end;
   end;
 end;
@@ -107,6 +116,12 @@ begin
       e.tag := r.tag;
       e.conf := 0;
       e.pattern := r.actual;
+      if r.last_tag_entry.valid & r.last_tag_entry.pattern = r.actual then
+        e.conf := r.last_tag_entry.conf;
+        if e.conf < 3 then
+          e.conf := e.conf + 1;
+        end;
+      end;
     end;
 
   -- rule 2
@@ -117,10 +132,9 @@ begin
       if r.actual = 0 then
         clear_entry(e);
       elsif table[0][r.hit_way].pattern = r.actual then
+        -- a right hit at confidence 3 makes no request, so the raised confidence stays in range
         e := table[0][r.hit_way];
-        if e.conf < 3 then
-          e.conf := e.conf + 1;
-        end;
+        e.conf := e.conf + 1;
       else
         e.valid := true;
         e.tag := r.tag;
@@ -148,6 +162,23 @@ begin
         end;
       end;
     end;
+
+    -- no victim: one more in the count, or at three the eligible way of lowest confidence
+    if !chosen & starve = 3 then
+      for w: way do
+        if !r.written[w] & (!chosen | table[0][w].conf < best) then
+          chosen := true;
+          target := w;
+          best := table[0][w].conf;
+        end;
+      end;
+      if chosen then
+        starve := 0;
+      end;
+    elsif !chosen then
+      starve := starve + 1;
+    end;
+
     if chosen then
       wrote := true;
       e.valid := true;
@@ -162,16 +193,26 @@ begin
   end;
 end;
 
-procedure enqueue(var r: request);
-var placed: boolean;
+-- a request whose tag a queued request or pipe 0's request of the cycle has is not enqueued
+procedure enqueue(r: request; var offered: array[tag] of boolean);
+var
+  queued: boolean;
 begin
-  placed := false;
+  queued := offered[r.tag];
+  offered[r.tag] := true;
   for i: 0..QUEUE-1 do
-    if !placed & !queue[i].valid then
-      placed := true;
+    if queue[i].valid & queue[i].tag = r.tag then
+      queued := true;
+    end;
+  end;
+  for i: 0..QUEUE-1 do
+    if !queued & !queue[i].valid then
+      queued := true;
       queue[i] := r;
       undefine queue[i].remaining;
       undefine queue[i].pipe;
+      undefine queue[i].hit_conf;
+      undefine queue[i].hit_pattern;
     end;
   end;
 end;
@@ -191,6 +232,7 @@ begin
   for i: 0..IN_FLIGHT-1 do
     clear_request(flight[i]);
   end;
+  starve := 0;
 end;
 
 -- one cycle: write, L1 lookups, verdicts that make requests, reset
@@ -205,6 +247,7 @@ ruleset load0: 0..TAGS; load1: 0..TAGS; outcome0: 0..PATTERNS+1; reset_low: bool
     wrote: boolean;
     target: way;
     written_tag: tag;
+    offered: array[tag] of boolean;
     load: array[0..1] of 0..TAGS;
     outcome: array[0..IN_FLIGHT-1] of 0..PATTERNS+1;
     r: request;
@@ -228,6 +271,7 @@ ruleset load0: 0..TAGS; load1: 0..TAGS; outcome0: 0..PATTERNS+1; reset_low: bool
       end;
       sweep := true;
       quiet := SPACING - 1;
+      starve := 0;
     else
       -- training write
       wrote := false;
@@ -240,10 +284,10 @@ ruleset load0: 0..TAGS; load1: 0..TAGS; outcome0: 0..PATTERNS+1; reset_low: bool
         clear_request(queue[QUEUE-1]);
         if wrote then
           for i: 0..QUEUE-1 do
-            note_write(queue[i], target, written_tag);
+            note_write(queue[i], target, written_tag, table[0][target]);
           end;
           for i: 0..IN_FLIGHT-1 do
-            note_write(flight[i], target, written_tag);
+            note_write(flight[i], target, written_tag, table[0][target]);
           end;
         end;
       end;
@@ -254,13 +298,20 @@ ruleset load0: 0..TAGS; load1: 0..TAGS; outcome0: 0..PATTERNS+1; reset_low: bool
       end;
 
       -- verdicts at m+3, pipe 0 first
+      for t: tag do
+        offered[t] := false;
+      end;
       for p: 0..1 do
         for i: 0..IN_FLIGHT-1 do
           if flight[i].valid & flight[i].remaining = 0 & flight[i].pipe = p then
             if outcome[i] != 0 & (flight[i].hit | outcome[i] != 1) then
               r := flight[i];
               r.actual := outcome[i] - 1;
-              enqueue(r);
+
+              -- a right hit at confidence 3 makes no request
+              if !(r.hit & r.actual = r.hit_pattern & r.hit_conf = 3) then
+                enqueue(r, offered);
+              end;
             end;
             clear_request(flight[i]);
           end;
@@ -291,6 +342,8 @@ ruleset load0: 0..TAGS; load1: 0..TAGS; outcome0: 0..PATTERNS+1; reset_low: bool
               if !flight[free].hit & table[p][w].valid & table[p][w].tag = load[p] - 1 then
                 flight[free].hit := true;
                 flight[free].hit_way := w;
+                flight[free].hit_conf := table[p][w].conf;
+                flight[free].hit_pattern := table[p][w].pattern;
               end;
             end;
             flight[free].last_tag_way := WAYS;

@@ -183,11 +183,10 @@ Known weaknesses (none of them fails a check):
   count stays within 2,300.
 - Setup at 1 GHz is held by +37.7 ps at SS on the match-vector captures,
   whose hold cells take part of the 314 ps that the port leaves.
-- The mutant check's one survivor at releases 1.2 and 1.3 (`!next_first_younger` stuck
-  at 1 in slot 24's write decode) is a gap of the locked testbench:
-  `store_order` puts the younger store of a one-cycle pair on pipe 0 only in
-  odd slots (finding F2 in *Design review*). The testbench is locked for
-  this release, so no test was added.
+- The mutant check's one survivor since release 1.2 (`!next_first_younger`
+  stuck at 1 in slot 24's write decode) is a gap of the testbench (finding
+  F2 in *Design review*). No test for it was added in release 1.4, whose
+  testbench changes are the training runs and the merged runs.
 - OpenROAD's `repair_timing` stopped with signal 11 in the global router's
   callback when its threshold-voltage move ran on a routed database
   (`pass_9`), so the routed repair makes its own moves.
@@ -203,10 +202,25 @@ Known weaknesses (none of them fails a check):
   estimate of the slot gates, which first counted no fanout (F1), now gives
   767 ps against the 671 ps that the port leaves, while the routed path
   meets with +52.4 ps in `pass_8`.
-- Where both pipes run the same loads, a pipe that is off keeps the shared
-  ways at confidence 0 through training rule 1, and the other pipe forwards
-  fewer of those loads until they stop sharing them (finding E1, seen in the
-  reference model only; *Interface and behaviour*, section Pipe off).
+- Where both pipes run the same loads and one pipe is off, the queue takes
+  one request for each shared entry and rule 1 raises a way whose pattern was
+  written since the lookup, so the replays of the pipe that is off raise the
+  shared ways (finding E1; *Interface and behaviour*, section Pipe off). No
+  bench run shares loads between the pipes, so this rests on the rules and
+  the reference model's run of them, not on a measured figure.
+- A set whose four ways are at confidence 3 gives a way to a fifth load
+  after three dropped allocations even when the four loads still run. In
+  bench run `dead_set` the fifth load and the load of way 0 then evict each
+  other, each finding the other's new entry below the protect threshold, and
+  are kept 0 and 4 of 30 times while the other three keep theirs (finding
+  T4). Without a record of use in the entry a way of a running load cannot
+  be told from one of a load that has stopped.
+- The allocation count is shared by all sets, so the bound of four
+  allocations for a new load in a protected set holds only while the
+  allocations of other sets find their victims (finding T6, from the rules;
+  no bench run has two such loads at once). A request for an entry that is
+  already queued is not enqueued, so a change of pattern inside the time from
+  lookup to write costs one more replay (T5).
 - The router, reading a routed database in a new session, judges the tapered
   pin wires of a net with a non-default rule at the rule's spacing
   (`eco1_2`).
