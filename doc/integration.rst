@@ -317,7 +317,7 @@ SRAMs. The drop of the core grid up to those pins adds to it, so the core
 level must keep its own drop at the block's pins within what is left of the
 core's total limit after the block's 3%.
 
-The sign-off runs of ``pass_12`` measured, at TT on the sustained workload
+The sign-off runs of ``pass_14`` measured, at TT on the sustained workload
 with the routed parasitics (the ``workload`` bench run at 850 MHz, and the
 same run made by the testbench's generator at 1000 ps at 1 GHz):
 
@@ -329,21 +329,23 @@ same run made by the testbench's generator at 1000 ps at 1 GHz):
      - 850 MHz
      - 1 GHz
    * - Total power
-     - 42.24 mW
-     - 47.72 mW
+     - 42.27 mW
+     - 47.75 mW
    * - SRAMs (eight macros)
      - 29.10 mW
      - 32.35 mW
-   * - Clock network
-     - 2.94 mW
-     - 3.45 mW
+   * - Clock-tree buffers and clock gates
+     - 3.09 mW
+     - 3.63 mW
    * - Leakage
-     - 1.11 mW
-     - 1.11 mW
+     - 1.12 mW
+     - 1.12 mW
    * - Static drop, worst rail
-     - 0.71% (4.97 mV) of the 3% limit
-     - 0.79% of the 3% limit
+     - 0.71% (4.96 mV) of the 3% limit
+     - 0.79% (5.52 mV) of the 3% limit
 
+The SRAM, clock and leakage rows are sums over the power check's table of
+instances, with the 1.2 mW that the limits add for each SRAM.
 The SRAM figures and every timing arc through an SRAM rest on the macro's
 typical-only Liberty view, which sign-off derates to SS and FF, so they are
 estimates. The block's drop leaves 2.21% of the 3% to the levels above at

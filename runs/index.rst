@@ -526,3 +526,14 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,079.7
      - ``pass_13.rst``
+   * - ``pass_14``
+     - ``7ef1ce3``, ``make finish`` on a fresh clone with an empty build folder; views and ``signoff run --record`` of both grades on its build at ``6b0989f``
+     - sign-off of both grades: SIGNOFF PASS at both, 30 passed each, record written; 1 hour 44 minutes to GDS
+     - 54,208 synthesized
+     - +40.4 at 1 GHz, +112.5 at 850 MHz (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 after 8 iterations
+     - 7,109.1
+     - ``pass_14.rst``
