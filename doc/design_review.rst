@@ -62,10 +62,11 @@ expects the check that the sign-off configuration names for it to fail.
        After a core reset the core side waits to see the request low. The
        response register is not reset. A request that meets an open access is
        passed on with its retry bit set.
-     - Bench runs ``core_reset`` and ``ring_regs``, which fail with the
-       planted fault ``r3_ring_side_ignores_core_ready``. The sign-off crossing check (run ``pass_2_signoff``).
-       Bench run ``core_wait`` reaches the core side's wait for the request
-       to fall after a reset (E3) and also fails with the planted fault.
+     - Bench runs ``core_reset`` and ``ring_regs``, which fail with the planted
+       fault ``r3_ring_side_ignores_core_ready``. The sign-off crossing check
+       (run ``pass_2_signoff``). Bench run ``core_wait`` reaches the core
+       side's wait for the request to fall after a reset (E3) and also fails
+       with the planted fault.
    * - R4
      - high
      - The data of store 13 arrives four cycles after that of store 45, which

@@ -95,13 +95,13 @@ replay.
   cancelled. The verdict appears on ``rvp_*`` in cycle t+6. A match vector
   that finds no tracked load, or one with another ID, gets replay and counts
   as a protocol error.
-- **Match vector content.** The vector covers all eight bytes of the
-  doubleword that holds the load's lowest byte, whatever the load's size. A
-  match bit is set only for a store that is older than the load and within W
-  of its tail, and ``mvp_far[b]`` only when byte b is written by an older store
-  beyond the window and by none inside it, or every bit for a load that
-  crosses its doubleword, whose match bits are then free. ``mvp_bytes`` names the bytes that
-  the load reads in that doubleword. An LSQ that ties it to 0 gets the
+- **Match vector content.** The vector covers all eight bytes of the doubleword
+  that holds the load's lowest byte, whatever the load's size. A match bit is
+  set only for a store that is older than the load and within W of its tail,
+  and ``mvp_far[b]`` only when byte b is written by an older store beyond the
+  window and by none inside it, or every bit for a load that crosses its
+  doubleword, whose match bits are then free. ``mvp_bytes`` names the bytes
+  that the load reads in that doubleword. An LSQ that ties it to 0 gets the
   checks over all eight bytes, so narrow loads then replay for bytes that they
   do not read. The encoding is in *Interface and behaviour*, section
   Verification.
@@ -176,14 +176,14 @@ section Core ready) at the centre of the south edge. The two
 are asynchronous, and every crossing is inside the block. The block's clock
 insertion delay is given by its Liberty view, and the core top balances its own
 tree against it. The tree does not depend on the grade. In the sign-off runs of
-``pass_12`` the mean arrival of ``core_clk`` at the registers was 296.1 ps at
-SS, 212.0 ps at TT and 164.9 ps at FF, and the registers on port paths stood
-near that mean at SS (skew 61.0 ps, port skew 36.6 ps against the 58.8 ps
-window). ``ring_clk`` arrives at 74.2 ps at SS. The clock-pin slew is at most
-30.6 ps at TT. The tree is built of ``BUFx12``, and each leaf buffer is then
-sized down to the smallest of ``BUFx6f``, ``BUFx8`` and ``BUFx10`` that keeps
-its sinks' estimated slew at SS within 45 ps (913 ``BUFx6f`` and 8 ``BUFx8`` in
-``pass_12``).
+``pass_15`` the mean arrival of ``core_clk`` at the port registers was 297.1
+ps at SS, 212.4 ps at TT and 165.0 ps at FF, and those registers stood near
+that mean at SS (port skew 23.0 ps against the 58.8 ps window). ``make
+clock-report`` gives a mean of 318.4 ps and a skew of 84.7 ps over all 6,043
+flops at SS. ``ring_clk`` arrives at 74.2 ps at SS. The clock-pin slew is at
+most 33.7 ps at TT. The tree is built of ``BUFx12``, and each leaf buffer is
+then sized down to the smallest of ``BUFx6f``, ``BUFx8`` and ``BUFx10`` that
+keeps its sinks' estimated slew at SS within 45 ps.
 
 Both resets are synchronous and active low, and each must be driven in the
 domain of its own clock: ``core_rst_n`` from ``core_clk`` with the load issue's
@@ -193,10 +193,10 @@ flight and starts the initialization sweep of 256 cycles, during which loads
 are accepted but get no prediction and ring requests get an error response. A
 request that the node has already taken when the core reset arrives gets its
 response if the ring side has seen its ``ack`` when the synchronized ready flag
-falls, and the error response if it has not. Either way it is answered once,
-so a requester that was not reset never waits without an answer. A ring reset leaves the core side running, and
-discards a flit that is waiting in the node. The full behaviour is in
-*Interface and behaviour*, section Resets.
+falls, and the error response if it has not. Either way it is answered once, so
+a requester that was not reset never waits without an answer. A ring reset
+leaves the core side running, and discards a flit that is waiting in the node.
+The full behaviour is in *Interface and behaviour*, section Resets.
 
 The ring stop has no back-pressure, and a response is sent at the edge after
 its access completes, whatever arrives. Flits for other nodes behind it are
@@ -272,8 +272,10 @@ holds 371 flops (6,040 in all). The chains of releases 1.0 and 1.1 are rebuilt
 by ``make signoff`` at their commits. Release 1.2 has 5,947 scan flops, since
 synthesis drops the low index bits of the slots: chains 0 to 14 hold 364
 flops each, chain 15 holds 365 and chain 16 holds 122 (run ``pass_9``), and
-release 1.3 keeps those chains. In ``pass_12`` 901 of its 5,930 links cross
-clock leaves, and 88 scan links carry a hold cell.
+release 1.3 keeps those chains. Release 1.4 has 6,165 scan flops, with the
+training unit's larger record of writes: chains 0 to 15 hold 377 or 378 flops
+and chain 16 holds 122. In ``pass_15`` 917 of its 6,148 links cross clock
+leaves, and 96 scan links carry a hold cell.
 
 A change of ``scan_en`` between shift and capture is timed as a multicycle path
 of five ``core_clk`` cycles for setup, with its hold check on the edge that
@@ -301,8 +303,8 @@ when the latest arrival from the port plus the slew and the setup of a pin
 exceeds five cycles of the 1 GHz grade (5,000 ps). The report was run on the
 routed database of ``pass_11`` with its sign-off parasitics: the latest arrival
 was 800.2 ps at SS (517.2 ps at FF) with a worst slew of 319.2 ps, 3,953 ps
-inside the budget, over 5,979 pins. ``pass_12`` passed the same report inside
-its own checks.
+inside the budget, over 5,979 pins. ``pass_12`` and ``pass_15`` passed the
+same report inside their own checks.
 
 Power
 -----
@@ -401,10 +403,10 @@ static strap, tied by the core top to the core's node number.
 Hand-off views
 --------------
 
-Release 1.3's views are built by ``make views`` from its own routed database,
+Release 1.4's views are built by ``make views`` from its own routed database,
 copied by ``make handoff`` and committed in ``handoff/``. Those committed are
-from the routed database of ``pass_12``, whose LEF and pin order are byte for
-byte release 1.0's. The Liberty and SDC views are written for each grade, and
+from the routed database of ``pass_14``, whose LEF, pin order and SDC are
+byte for byte release 1.3's. The Liberty and SDC views are written for each grade, and
 a core top takes those of the grade it is built for:
 ``milarite_stlf_ss.lib``, ``milarite_stlf_ff.lib``, ``milarite_stlf_func.sdc``
 and ``milarite_stlf_shift.sdc`` at 850 MHz, and the same names with
@@ -476,14 +478,21 @@ with the project's own checks, and the release runs on its result passed at
 both grades (``pass_13_release``). Its views and recorded figures come from
 ``pass_12``, which ``pass_13`` repeated exactly. The pending list is empty.
 
+For release 1.4, ``make signoff`` on a fresh clone of commit ``f70c025``
+(run ``pass_15``) passed every check and goal at both grades with the
+project's own checks, on flow stages built from an empty build folder at the
+same path and with the same flow inputs. Its views and recorded figures
+come from ``pass_14``, whose layout ``pass_15`` repeated exactly. The pending
+list is empty.
+
 These items stay open, and none of them fails a check:
 
 - Every figure that involves an SRAM rests on its typical-only view and is an
   estimate.
 - The multicycle on ``scan_en`` is checked for the ``ring_clk`` flops only
   against the ``core_clk`` rule of the Scan section, at the 1 GHz period.
-- Hold at FF is held by 2.7 ps and setup at SS by 37.7 ps at 1 GHz
-  (98.7 ps at 850 MHz) in release 1.3 (1.1 ps and 51.9 ps at 850 MHz in
-  release 1.2, 5.2 ps and 17.5 ps in release 1.0, 5.3 ps and 17.1 ps in
-  release 1.1).
+- Hold at FF is held by 3.5 ps and setup at SS by 40.4 ps at 1 GHz
+  (112.5 ps at 850 MHz) in release 1.4 (2.7 ps and 37.7 ps in release 1.3,
+  1.1 ps and 51.9 ps at 850 MHz in release 1.2, 5.2 ps and 17.5 ps in
+  release 1.0, 5.3 ps and 17.1 ps in release 1.1).
   Routed repairs are limited to threshold-voltage swaps.

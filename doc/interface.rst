@@ -515,21 +515,21 @@ its set, way, the request's tag and the entry written.
 
 **Learning.** A load that recurs with one actual pattern gains one step of
 confidence at each training write of its entry, however soon it recurs. Its
-first request allocates a way at confidence 0, and a later request whose
-lookup came before that write finds it under rule 1 and raises it, as a hit
-does. A request for an entry that is already queued is not enqueued, so a load
-that replays in every cycle takes one queue entry and, once its entry is at
-confidence 3 with the right pattern, no write cycles. A set whose four ways
-are protected, for example by loads that no longer run, takes a new load at
-its fourth allocation at most while the allocations of other sets find their
-victims. The way that it takes can belong to a load that still runs, which
-then competes with the new load for that way. With ``THRESHOLD`` at its reset value and no other load training its
-set, a load whose store data arrives in time is forwarded at every occurrence
-whose lookup follows the second training write of its entry and is not
-blocked. The bench runs ``learn_hot``, ``hot_replay``
-and ``dead_set`` check this for loads that recur every 1 to 12 cycles, for
-a load beside one that replays in every cycle on either pipe, and for new
-loads in sets whose ways are all at confidence 3.
+first request allocates a way at confidence 0, and a later request whose lookup
+came before that write finds it under rule 1 and raises it, as a hit does. A
+request for an entry that is already queued is not enqueued, so a load that
+replays in every cycle takes one queue entry and, once its entry is at
+confidence 3 with the right pattern, no write cycles. A set whose four ways are
+protected, for example by loads that no longer run, takes a new load at its
+fourth allocation at most while the allocations of other sets find their
+victims. The way that it takes can belong to a load that still runs, which then
+competes with the new load for that way. With ``THRESHOLD`` at its reset value
+and no other load training its set, a load whose store data arrives in time is
+forwarded at every occurrence whose lookup follows the second training write of
+its entry and is not blocked. The bench runs ``learn_hot``, ``hot_replay`` and
+``dead_set`` check this for loads that recur every 1 to 12 cycles, for a load
+beside one that replays in every cycle on either pipe, and for new loads in
+sets whose ways are all at confidence 3.
 
 **Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
 is the first after the core reset, see Resets) every way of set i is written with an
@@ -799,12 +799,12 @@ and ``fwdp_valid`` and ``rvp_valid`` are 0 in the cycle that follows.
 
 The core reset cancels every load and match vector in flight, invalidates every
 buffer slot, empties the training queue and its record of writes, sets the
-allocation count to 0, clears the counters, sets CONTROL and THRESHOLD to their reset values, and drops ``ack``
-and the ready flag. Cycle 0 is the first cycle in which the core reset is no
-longer in force, which is the second cycle with ``core_rst_n`` high. Loads,
-stores and match vectors are accepted from cycle 0, and the initialization
-sweep starts in cycle 0. A match vector presented after the reset for a load
-issued before it is a protocol error.
+allocation count to 0, clears the counters, sets CONTROL and THRESHOLD to their
+reset values, and drops ``ack`` and the ready flag. Cycle 0 is the first cycle
+in which the core reset is no longer in force, which is the second cycle with
+``core_rst_n`` high. Loads, stores and match vectors are accepted from cycle 0,
+and the initialization sweep starts in cycle 0. A match vector presented after
+the reset for a load issued before it is a protocol error.
 
 **Ring reset.** While ``ring_rst_n`` is low no flit is accepted, and
 ``ring_out_valid`` is 0 in every ring cycle that follows an edge at which

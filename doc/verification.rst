@@ -301,8 +301,8 @@ Training, Learning) in the generator: every occurrence whose store data is in
 time, whose lookup follows the second training write of its entry and is not
 blocked must keep its forwarded data, and ``dead_set`` also checks that each
 new load takes a way after exactly three dropped allocations. The last part of
-``dead_set`` has no such check, since its loads compete for a way. The loads kept,
-from the generator's output:
+``dead_set`` has no such check, since its loads compete for a way. The loads
+kept, from the generator's output:
 
 .. list-table::
    :header-rows: 1

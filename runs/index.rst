@@ -537,3 +537,14 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 8 iterations
      - 7,109.1
      - ``pass_14.rst``
+   * - ``pass_15``
+     - ``f70c025``, ``make signoff`` on a fresh clone, on flow stages built from an empty build folder at ``6b0989f`` (same flow inputs, same path)
+     - sign-off of both grades: SIGNOFF PASS at both, 31 passed each; own checks passed; 43 minutes
+     - 56,700 placed
+     - +40.4 at 1 GHz, +112.5 at 850 MHz (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 after 8 iterations
+     - 7,109.1
+     - ``pass_15.rst``

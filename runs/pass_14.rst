@@ -129,6 +129,31 @@ mended RTL fail their named run (and ``t1`` all three, ``t2`` also
 ``learn_hot``). These benches were built by hand outside the build folder and
 are not part of the project.
 
+Hold cells by stage
+-------------------
+
+``make hold-stages`` on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Release 1.3 (``pass_13``)
+     - Release 1.4 (this run)
+   * - ``4_cts.odb``
+     - 1,156 ``HB4xp67_ASAP7_75t_R``
+     - 1,059 ``HB4xp67_ASAP7_75t_R``
+   * - ``5_1_grt.odb``
+     - 1,788
+     - 1,173: 1,046 ``HB4xp67_ASAP7_75t_R``, 117 ``BUFx2_ASAP7_75t_L``, 10 ``BUFx4_ASAP7_75t_SL``
+   * - ``6_final.odb``
+     - 1,788
+     - 1,173: the same, the 10 ``BUFx4`` as LVT
+
+The repair after global route found 116 endpoints under its margin against
+498 in release 1.3, with the same flow and settings. Why the input captures
+needed fewer hold buffers on this placement was not traced.
+
 Not done in this run: the project's own checks (they ran in ``pass_15`` on
-the same layout), ``make hold-stages`` and the placement of the
-first-iteration markers by region.
+the same layout) and the placement of the first-iteration markers by
+region.

@@ -9,34 +9,35 @@ ASAP7 kit, with about 50,000 standard cells and eight `fakeram_256x64` SRAMs
 (two copies of a 4-way, 256-set table, one macro per way). One layout serves
 the core's two speed grades, `core_clk` at 850 MHz and at 1 GHz.
 
-Release 1.3 implements the block at 1 GHz and signs the same layout off at
-both grades, with the RTL, outline, macros, pins, pin order, layers, supply
-grid, pipeline depth and function of release 1.2. Release 1.2 is the 850 MHz
-implementation, which carries the `pipe_off` field (CONTROL bits 3:2,
-*Interface and behaviour*, section Pipe off) in its RTL.
+Release 1.4 mends the training rules, so that a load that recurs faster than
+its requests are written, a load beside one that replays in every cycle and a
+new load in a set of protected ways are learned (*Interface and behaviour*,
+section Training; *Design review*, T1 to T6). It is implemented anew at 1 GHz
+and signed off at both grades, with the outline, macros, pins, pin order,
+layers, supply grid, pipeline depth and flow of release 1.3.
 
-![Routed layout of pass 12 and pass 13, release 1.3](runs/routed_pass_12.png)
+![Routed layout of pass 14, release 1.4](runs/routed_pass_14.png)
 
-*Routed layout of run `pass_12` (`make picture` on its final database; the
-picture of `pass_13`'s is byte for byte the same): the
+*Routed layout of run `pass_14` (`make picture` on its final database): the
 eight SRAMs in mirrored pairs on the south edge with routing channels
 (hatched) between them, and the standard cells spread over the core at the
 design's average density.*
 
 ## Status
 
-**Release 1.3 is signed off at 850 MHz and at 1 GHz at commit `0d9c391`
-(run `pass_13`).** `make signoff` on a fresh clone of `0d9c391` with an
-empty build folder built the layout and gave `SIGNOFF PASS milarite_stlf: 31
-passed` and `SIGNOFF PASS milarite_stlf_1ghz: 31 passed`, and the project's
-own checks passed (scan shift through all 17 chains, scan-enable report,
-four-state run, shape check, SLVT share of the synthesized and final
-netlists, floorplan check, hold cells); it exited 0 after 4 hours 27
-minutes. `signoff run --release` on that build then passed at both grades
-(`pass_13_release`, 31 passed each, record 22 of 22). Every figure equals
-that of `pass_12`, whose build gave the committed views (`3d73e57`) and
-`runs/signoff.csv` (`3b8d28f`). The commits after `0d9c391` change documents
-and records only. `tb/pending` is empty.
+**Release 1.4 is signed off at 850 MHz and at 1 GHz at commit `f70c025`
+(run `pass_15`).** `make signoff` on a fresh clone of `f70c025` gave
+`SIGNOFF PASS milarite_stlf: 31 passed` and `SIGNOFF PASS
+milarite_stlf_1ghz: 31 passed`, and the project's own checks passed (scan
+shift through all 17 chains, scan-enable report, four-state run, shape
+check, SLVT share of the synthesized and of the final netlist, floorplan
+check, hold cells); it exited 0 after 43 minutes. Its flow stages had been
+built from an empty build folder by `make finish` in a clone of `6b0989f` at
+the same path, whose flow inputs are the same, so `make signoff` found them
+up to date; they gave `pass_14`'s layout again. The layout was first built at
+`7ef1ce3` (run `pass_14`, 1 hour 44 minutes to GDS), whose views and
+recorded figures are committed (`42d8787`). The commits after
+`f70c025` change documents and records only. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
@@ -44,11 +45,38 @@ and records only. `tb/pending` is empty.
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
 | 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
 | 1.3 | `0d9c391` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_13`): SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 4 hours 27 minutes; `signoff run --release` passed at both (`pass_13_release`). Views and `runs/signoff.csv` come from `pass_12` (at `7b03475`), whose figures `pass_13` repeated exactly |
+| 1.4 | `f70c025` | Training rules mended (rule 1 raises on its own pattern, one request per set and tag, no request for a right hit at confidence 3, the allocation count); three training runs and planted faults; implemented anew at 1 GHz with release 1.3's flow | `make signoff` on a fresh clone (run `pass_15`) on flow stages built from an empty build folder: SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 43 minutes; `signoff run --release` not yet run on it. Views and `runs/signoff.csv` come from `pass_14` (at `7ef1ce3`), whose layout `pass_15` repeated exactly |
 
 Every release rebuilds from its commit with `make signoff` on a
-fresh clone whose `build` is an empty folder; their run records stay in
-`runs/`. ECO 1's patch, its layout stage and its sign-off configuration
+fresh clone whose `build` is an empty folder (release 1.4 in two steps, see
+`runs/pass_15.rst`); their run records stay in `runs/`. ECO 1's patch, its layout stage and its sign-off configuration
 live at `b26b322` and left main when the RTL took the change.
+
+What release 1.4 changed:
+
+- Training rule 1 raises a way whose pattern the newest write of the
+  request's tag left at confidence c' to min(c' + 1, 3), since each record
+  of writes also holds the entry written. The queue holds one request for a
+  set and tag, and a hit whose pattern is right at confidence 3 makes no
+  request. After three allocations without a victim since the last
+  override, the next takes the eligible way with the lowest confidence
+  (`rtl/stlf_train.sv`, `rtl/stlf_verify.sv`, the reference model and the
+  pipeline protocol model).
+- Three bench runs check what a load can now expect (*Interface and
+  behaviour*, section Training, Learning): `learn_hot`, `hot_replay` and
+  `dead_set`, each of which fails on release 1.3's RTL, and three planted
+  faults, one for each rule, that the sign-off fault check catches.
+  `ring_reset` runs as the second part of `ring_regs`, and `random_a` to
+  `random_c` as the three parts of `random`, since the bench has twelve runs
+  at most. Every vector file is regenerated from the mended model.
+- The block synthesizes to 54,208 cells (53,599 in release 1.3). The flow and
+  its settings are release 1.3's.
+- Documents: `REPLAYS` counts protocol errors; a request while the core is
+  not ready gets the error response whether or not an access is open; a core
+  reset after a taken access answers it with its response once the ring side
+  has seen `ack`; `ring_clk` runs at 5 to 100 MHz, with the reason under
+  Core ready; `ldp_sqtail` is never older than `st_head`; `mvp_far` is every
+  bit for a load that crosses its doubleword, whose match bits are then free.
 
 What release 1.3 changed:
 
@@ -115,74 +143,58 @@ What release 1.2 changed:
 - The flow's cleanups: the clock-tree hook lost an unused variable and
   estimates once, and the routed repair's duplicate loops were merged.
 
-Figures of release 1.3 (the sign-off runs of `pass_13`, equal to those of
-`pass_12`, on the layout that both grades share) beside release 1.2's at 850 MHz (`pass_9`); release 1.2 at
-1 GHz is the census of its routed database (`census_1_2`):
+Figures of release 1.4 (the sign-off runs of `pass_15` on the layout that
+both grades share, equal to the recording runs of `pass_14`) beside release
+1.3's (`pass_13`):
 
-| Target | Limit | Release 1.2 (`pass_9`) | Release 1.3 at 850 MHz | Release 1.3 at 1 GHz |
+| Target | Limit | Release 1.3 (`pass_13`), 850 MHz and 1 GHz | Release 1.4 at 850 MHz | Release 1.4 at 1 GHz |
 |---|---|---|---|---|
-| Load PC to forwarded data, match vector to verdict | 4 cycles at most | 4 and 3 cycles, cycle-exact, every bench run | the same RTL | the same RTL |
-| Lookups with a prediction, loads per cycle | at least 87.5%, 2.0 | 87.5%, 2.0 (bench `workload`) | the same | the same |
-| Setup at SS, func, extracted, 5% OCV | 0 ps; goal +30 ps | +51.9 ps; -124.1 ps at 1 GHz | +98.7 ps | +37.7 ps |
-| Hold at SS, TT and FF, both modes | 0 ps | +1.1 ps at FF | +2.7 ps at FF | +2.7 ps at FF |
-| Clock latency, skew, port skew (SS) | port registers within 58.8 ps of the mean arrival | 297.8, 54.5, 33.3 ps | 296.1, 61.0, 36.6 ps | the same |
-| Clock-pin slew at TT | 60 ps | 31.3 ps | 30.6 ps | the same |
-| Power at TT, workload run | - | 42.10 mW (clock network 2.92 mW) | 42.24 mW (SRAMs 29.10 mW, estimates; clock network 2.94 mW) | 47.72 mW (SRAMs 32.35 mW, estimates; clock network 3.45 mW) |
-| Leakage at TT, standard cells, before and after the routed repair | - | 0.083, 0.053 mW | 0.085, 0.061 mW | the same |
-| Cell area | goal 7,300 um² | 7,003.8 um² | 7,079.7 um² | the same |
-| Hold cells in the final netlist | 2,300 (the project's own) | 1,060 | 1,788 | the same |
-| Synthesis cells, placed cells | 100,000 | 53,599, 55,905 | 53,599, 56,778 | the same |
-| SLVT share, synthesized and final netlist | at most 35% | 13.62%, 0.07% | 13.62%, 1.49% | the same |
-| Static IR drop | 3% per rail | 0.71% | 0.71% | 0.79% |
+| Load PC to forwarded data, match vector to verdict | 4 cycles at most | 4 and 3 cycles, cycle-exact, every bench run | the same, every bench run | the same RTL |
+| Lookups with a prediction, loads per cycle | at least 87.5%, 2.0 | 87.5%, 2.0 (bench `workload`) | 87.5%, 2.0 | the same |
+| Loads kept in the training runs | - | - (the runs fail on release 1.3's RTL) | `learn_hot` 104 to 118 of 120, `hot_replay` 121 of 125, `dead_set` 55 of 60 | the same RTL |
+| Setup at SS, func, extracted, 5% OCV | 0 ps; goal +30 ps | +98.7 ps, +37.7 ps | +112.5 ps | +40.4 ps |
+| Hold at SS, TT and FF, both modes | 0 ps | +2.7 ps at FF | +3.5 ps at FF | +3.5 ps at FF |
+| Clock latency, skew, port skew (SS) | port registers within 58.8 ps of the mean arrival | 296.1, 61.0, 36.6 ps | 297.1 ps mean at the port registers, port skew 23.0 ps (84.7 ps over all flops by `make clock-report`) | the same |
+| Clock-pin slew at TT | 60 ps | 30.6 ps | 33.7 ps | the same |
+| Power at TT, workload run | - | 42.24 mW, 47.72 mW | 42.27 mW (SRAMs 29.10 mW, estimates) | 47.75 mW |
+| Cell area | goal 7,300 um² | 7,079.7 um² | 7,109.1 um² | the same |
+| Hold cells in the final netlist | 2,300 (the project's own) | 1,788 | 1,173 | the same |
+| Synthesis cells, placed cells | 100,000 | 53,599, 56,778 | 54,208, 56,700 | the same |
+| SLVT share, synthesized and final netlist | at most 35% | 13.62%, 1.49% | 12.51%, 2.66% | the same |
+| Static IR drop | 3% per rail | 0.71%, 0.79% | 0.71% | 0.79% |
 | Routing, DRC, LVS | clean | clean | clean | clean |
-| Markers after the first detailed-route iteration, route time on 12 threads | - | 17,187, 51 min | 18,226; 116 min alone in `pass_13` (80.8 min in `pass_12` beside a second router for 43 min, 66 min alone in `pass_11`) | the same |
-| Wire length | - | 494,854 um | 499,232 um | the same |
+| Markers after each detailed-route iteration | - | 18,226, 2,973, 2,325, 64, 5, 5, 0 | 17,973, 2,606, 1,972, 52, 5, 2, 2, 0 | the same |
+| Detailed route on 12 threads | - | 116 min (`pass_13`) | 70 min (`pass_14`) | the same |
+| Wire length | - | 499,232 um | 488,883 um | the same |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
-| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | the same |
+| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 | the same |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
-`pass_13` took 4 hours 27 minutes from the empty folder to the end of the own
-checks, and its detailed route alone on 12 threads 1 hour 56 minutes, with
-the same markers after each iteration as `pass_12` (2 hours 35 minutes in
-all, a route of 80.8 minutes beside a second router) and `pass_11` (a route
-of 66 minutes alone). Its stages before and after the route took about 65
-minutes against about 32 in `pass_12`, and its sign-off runs about 20
-minutes each against about 10; the cause of the longer times was not
-traced.
-
-Release 1.3's first-iteration markers lie 4.6% in the east strip of `mv*`
-captures, 2.9% on the west edge, 4.4% in the SRAM row, 27.8% in the north
-band and 60.2% in the middle (`make route-first-iteration` and `make
-route-markers` on `pass_13`'s build; `runs/pass_13.rst`).
+`pass_14` took 1 hour 44 minutes from the empty folder to the GDS, its
+detailed route 70 minutes alone on 12 threads. `pass_15` built the same
+layout again from an empty folder in a second checkout (`make finish` on a clone of `6b0989f`, whose flow inputs are those of `f70c025`), and
+its stages gave the same markers after each routing iteration. The
+first-iteration markers of release 1.4 were not placed by region.
 
 CI on a clean clone with an empty environment and HOME passed all six steps at
-`e889352` in 22 minutes 14 seconds, beside `make route-first-iteration` on 12
-threads (and at `7b6b3eb` in 9 minutes 50 seconds, alone on the machine).
+`42d8787` in about 11 minutes, beside the detailed route of `pass_15`.
 
 Known weaknesses (none of them fails a check):
 
-- Hold at FF is +2.7 ps in release 1.3 (an SRAM address input,
-  `u_lookup1.l1_pc[13]` into `u_lookup1.u_way0.u_macro`), against +1.1 ps in
-  release 1.2. The routed repair only swaps threshold voltages, aims at 5 ps
-  and stops after four rounds.
-- Release 1.3 has 1,788 hold cells against release 1.2's 1,060, most of the
-  growth on the `ld*`, `st*` and `mv*` input captures (1,506 against 851).
-  `make hold-stages` places it at the repairs of the 1 GHz implementation.
-  After the clock tree the repair found 1,220 endpoints under its 10 ps hold
-  margin (release 1.2: 1,135), inserted 1,156 `HB4xp67` cells (1,024) and
-  stopped at +5.4 ps (+10.0 ps), since it inserts no cell that breaks setup
-  and the input captures' setup is thin at 1 GHz. The repair after global
-  route then found 498 endpoints under the margin (36) and inserted 634
-  `BUFx2_ASAP7_75t_L` (36), about 11 ps each at FF against an `HB4xp67`'s
-  40 ps. Of the final netlist's 665 buffers among the hold cells, 352 serve
-  `mv*`, 140 `st*` and 115 `ld*` captures. At sign-off the input captures
-  keep a median hold slack of 25 to 28 ps at FF, against 12 to 18 ps in
-  release 1.2 (`make hold-cells` on the build of `ad019cc`), so the
-  repairs' estimate asked for more than the extracted parasitics needed. A
-  smaller margin at global route was not tried, as it changes the flow. The
-  count stays within 2,300.
-- Setup at 1 GHz is held by +37.7 ps at SS on the match-vector captures,
-  whose hold cells take part of the 314 ps that the port leaves.
+- Hold at FF is +3.5 ps in release 1.4 (`scan_in[1]` into a slot's offset
+  register in the functional mode; the next is an SRAM address input,
+  `u_lookup1.l1_pc[15]`, at +5.1 ps), against +2.7 ps in release 1.3. The
+  routed repair only swaps threshold voltages, aims at 5 ps and stops after
+  four rounds.
+- Release 1.4 has 1,173 hold cells against release 1.3's 1,788. The repair
+  after global route found 116 endpoints under its margin (release 1.3: 498)
+  and inserted 117 `BUFx2_ASAP7_75t_L` (634), with the same flow and
+  settings (`make hold-stages`, `runs/pass_14.rst`). Why this placement's
+  input captures needed fewer was not traced, so the count may move again
+  with any change of the netlist. A smaller hold margin at global route was
+  not tried.
+- Setup at 1 GHz is held by +40.4 ps at SS in L3's forwarded data
+  (`u_lookup1.l3_src_sel[66]` into `u_merge1.fwd_data[60]`).
 - The mutant check's one survivor since release 1.2 (`!next_first_younger`
   stuck at 1 in slot 24's write decode) is a gap of the testbench (finding
   F2 in *Design review*). No test for it was added in release 1.4, whose
@@ -196,8 +208,8 @@ Known weaknesses (none of them fails a check):
   scan-shift testbench has no delays, so its hold side catches only a change
   on an edge.
 - The `core_wait` run reaches the core side's wait for the ring request to
-  fall after a reset only with the ring clock at 5 MHz, below the port
-  table's 100 MHz (finding E3 in *Design review*).
+  fall after a reset only with the ring clock at 5 MHz, the slowest that the
+  port table allows (finding E3 in *Design review*).
 - No bench run reaches a counter's wrap (finding F3). The pin-to-enable
   estimate of the slot gates, which first counted no fanout (F1), now gives
   767 ps against the 671 ps that the port leaves, while the routed path
@@ -231,7 +243,7 @@ Known weaknesses (none of them fails a check):
   condition, so a lost reset behind such an `if` can pass it. The mutant
   check's lost-reset mutants cover that case in the testbench.
 - The locked limits give `cells = 100000`, while the requirements plan about
-  50,000 cells; releases 1.2 and 1.3 have 53,599 after synthesis, so nothing
+  50,000 cells; release 1.4 has 54,208 after synthesis, so nothing
   fails under either.
 - OpenROAD's worst slack lags the paths after many threshold-voltage swaps
   in one session (-574 ps against -12.9 ps on release 1.0's routed database),
@@ -281,5 +293,5 @@ only what changed.
 | `doc/` | Specification, interface, bank map, review, integration notes, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must reject |
-| `handoff/` | Committed hand-off views, generated by `make views` (release 1.3's, from `pass_12`: Liberty and SDC of each grade, the 1 GHz ones as `milarite_stlf_1ghz_*`; LEF and pin order byte-equal to release 1.0's) |
+| `handoff/` | Committed hand-off views, generated by `make views` (release 1.4's, from `pass_14`: Liberty and SDC of each grade, the 1 GHz ones as `milarite_stlf_1ghz_*`; LEF, pin order and SDC byte-equal to release 1.3's) |
 | `tests/faults/` | Planted faults of the high review findings, which the sign-off fault check must catch |
