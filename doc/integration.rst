@@ -481,7 +481,8 @@ both grades (``pass_13_release``). Its views and recorded figures come from
 For release 1.4, ``make signoff`` on a fresh clone of commit ``f70c025``
 (run ``pass_15``) passed every check and goal at both grades with the
 project's own checks, on flow stages built from an empty build folder at the
-same path and with the same flow inputs. Its views and recorded figures
+same path and with the same flow inputs. The release runs on its result
+passed at both grades (``pass_15_release``). Its views and recorded figures
 come from ``pass_14``, whose layout ``pass_15`` repeated exactly. The pending
 list is empty.
 

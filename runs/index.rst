@@ -548,3 +548,14 @@ otherwise. A dash means that the stage was not reached.
      - 0 after 8 iterations
      - 7,109.1
      - ``pass_15.rst``
+   * - ``pass_15_release``
+     - ``f70c025``, ``signoff run --release`` of each grade on the build of ``pass_15``
+     - sign-off with the release bars: SIGNOFF PASS at both grades, 31 passed each, record 22 of 22
+     - 56,700 placed
+     - +40.4 at 1 GHz, +112.5 at 850 MHz (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0
+     - 7,109.1
+     - ``pass_15.rst``

@@ -68,5 +68,23 @@ Own checks inside ``make signoff``
    HOLD total                1173     127
    HOLD PASS: 1173 cells, maximum 2300
 
-Release 1.4 is signed off at both grades at commit ``f70c025``. The
-``--release`` runs were not made for this release.
+Release runs
+------------
+
+``signoff run signoff/milarite_stlf.toml --release -j 6`` and ``signoff run
+signoff/milarite_stlf_1ghz.toml --release -j 6``, each with its own ``--out``,
+on the same checkout and build (``pass_15_release``), started at 01:39:43
+after the own checks and ended by 01:56:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS milarite_stlf: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS milarite_stlf_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.4 is signed off at both grades at commit ``f70c025``. The later
+commits change documents and records only.

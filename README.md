@@ -36,7 +36,9 @@ built from an empty build folder by `make finish` in a clone of `6b0989f` at
 the same path, whose flow inputs are the same, so `make signoff` found them
 up to date; they gave `pass_14`'s layout again. The layout was first built at
 `7ef1ce3` (run `pass_14`, 1 hour 44 minutes to GDS), whose views and
-recorded figures are committed (`42d8787`). The commits after
+recorded figures are committed (`42d8787`). `signoff run --release` on that
+build then passed at both grades (`pass_15_release`, 31 passed each, record
+22 of 22). The commits after
 `f70c025` change documents and records only. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
@@ -45,7 +47,7 @@ recorded figures are committed (`42d8787`). The commits after
 | 1.1 | `b26b322` | ECO 1 (`pipe_off`) as a patch on release 1.0's routed database | `make signoff` from an empty build folder (run `pass_7`): SIGNOFF PASS for release 1.0 (31 passed) and for the ECO (32 passed, frozen 11 of 11), the project's own checks passed on both, 2 hours 19 minutes; `signoff run --release` passed on both (`pass_7_release`, `pass_7_release_eco1`) |
 | 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
 | 1.3 | `0d9c391` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_13`): SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 4 hours 27 minutes; `signoff run --release` passed at both (`pass_13_release`). Views and `runs/signoff.csv` come from `pass_12` (at `7b03475`), whose figures `pass_13` repeated exactly |
-| 1.4 | `f70c025` | Training rules mended (rule 1 raises on its own pattern, one request per set and tag, no request for a right hit at confidence 3, the allocation count); three training runs and planted faults; implemented anew at 1 GHz with release 1.3's flow | `make signoff` on a fresh clone (run `pass_15`) on flow stages built from an empty build folder: SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 43 minutes; `signoff run --release` not yet run on it. Views and `runs/signoff.csv` come from `pass_14` (at `7ef1ce3`), whose layout `pass_15` repeated exactly |
+| 1.4 | `f70c025` | Training rules mended (rule 1 raises on its own pattern, one request per set and tag, no request for a right hit at confidence 3, the allocation count); three training runs and planted faults; implemented anew at 1 GHz with release 1.3's flow | `make signoff` on a fresh clone (run `pass_15`) on flow stages built from an empty build folder: SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 43 minutes; `signoff run --release` passed at both (`pass_15_release`). Views and `runs/signoff.csv` come from `pass_14` (at `7ef1ce3`), whose layout `pass_15` repeated exactly |
 
 Every release rebuilds from its commit with `make signoff` on a
 fresh clone whose `build` is an empty folder (release 1.4 in two steps, see
