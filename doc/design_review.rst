@@ -334,9 +334,9 @@ interface allows, since ``scan_en`` is 0 in functional mode.
        odd slots, so over the twelve runs a younger store written from
        pipe 0 is reached in 19 slots and one written from pipe 1 in 22.
      - Open. ``store_order`` needs every slot with the younger store on
-       each pipe, and a load that names it. The testbench and its vectors
-       are locked for this release, so the test is not added. The RTL is
-       right.
+       each pipe, and a load that names it. The test was not added in
+       release 1.2, whose testbench was locked, nor in release 1.4, whose
+       testbench changes are the training runs. The RTL is right.
      - No bench run. The directed run of every slot with the younger store
        on each pipe passes on ``032a31b`` and ``8c3b62c`` and fails with the
        mutant in slot 24.
