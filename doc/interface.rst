@@ -640,7 +640,8 @@ at the edge after the access completes, ahead of any other flit.
      - rw
      - 0xd
      - Bits 1:0 ``forward``: least confidence that forwards. Bits 3:2
-       ``protect``: confidence from which a way is kept from allocation. Other
+       ``protect``: confidence from which a way is taken by an allocation
+       only through the allocation count (Training, Write, rule 3). Other
        bits read 0
    * - 4
      - LOADS

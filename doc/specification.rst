@@ -80,17 +80,14 @@ single enable of ``u_lookup<p>``. The enable is formed from CONTROL's registers
 and meets the way select of L2 beside the confidence test, so it is not on the
 longer branch of L2, which waits for the SRAM read data.
 
-Release 1.4 changes the training rules, because a load that recurs faster
-than its requests are written, a load beside one that replays in every cycle
-and a new load in a set of protected ways were never forwarded (*Design
-review*, T1 to T3). Each of the four records of writes also holds the entry
-written (valid bit, confidence and pattern, 54 bits), the queue compares the
-set and tag of both incoming requests with its entries and with each other,
-and a two-bit allocation count stands beside the victim choice, all in
-``stlf_train``. ``stlf_verify`` makes no request for a hit whose pattern is
-right at confidence 3. The lookup, forwarding and verdict stages are
-unchanged. The block synthesizes to 54,208 cells (run ``pass_14``) against
-53,599 for release 1.3.
+Release 1.4 has the training rules of *Interface and behaviour*, section
+Training (*Design review*, T1 to T3). In ``stlf_train`` each of the four
+records of writes holds the set, way and tag of a write and the entry written
+(valid bit, confidence and pattern, 54 bits). The queue compares the set and
+tag of both incoming requests with its entries and with each other, and a
+two-bit allocation count stands beside the victim choice. ``stlf_verify``
+makes no request for a hit whose pattern is right at confidence 3. The block
+synthesizes to 54,208 cells (run ``pass_14``).
 
 The forwarding window W (``FWD_ENTRIES``) is 32. Any value from 24 to 48 is
 allowed, and 32 came nearest to the planned 50,000 cells at the first
