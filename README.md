@@ -179,9 +179,9 @@ its stages gave the same markers after each routing iteration. The
 first-iteration markers of release 1.4 were not placed by region.
 
 CI on a clean clone with an empty environment and HOME passed all six steps at
-`42d8787` in about 11 minutes, beside the detailed route of `pass_15`. The
-later commits change documents and records only, and `make test` on a clean
-clone of `1a64858` passed.
+`42d8787` in about 11 minutes, beside the detailed route of `pass_15`, and
+again at `652afc1` in 10.5 minutes. The commits between them change documents
+and records only.
 
 Known weaknesses (none of them fails a check):
 
