@@ -15,9 +15,10 @@ include $(wildcard mk/*.mk)
 
 all: test
 
-# the test command of the project: lock, design rules, testbench, coverage and mutants
+# the test command of the project: lock, design rules, testbench, coverage and mutants, then the directed runs
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/test
+	$(MAKE) --no-print-directory directed
 
 lock:
 	signoff lock

@@ -87,6 +87,12 @@ fails = "bench:run/test=hot_replay"
 patch = "tests/faults/t3_no_allocation_count.patch"
 fails = "bench:run/test=dead_set"
 
+[[fault]]
+name = "t3_override_ends_on_any_victim"
+patch = "tests/faults/t3_override_ends_on_any_victim.patch"
+command = "make directed"
+says = "alloc_count  BENCH FAIL"
+
 [[rebuilt]]
 committed = "handoff/milarite_stlf.lef"
 built = "build/views/milarite_stlf.lef"
