@@ -452,6 +452,8 @@ write rule. The entry keeps its 64 bits. T4 to T6 come from that reading.
      - Bench run ``dead_set`` (55 of 60 kept, ``ALLOC_DROPPED`` +3), which
        fails on ``0d9c391``. Its second and third parts check that an
        allocation elsewhere and a rule 1 request leave the count alone.
+       Directed run ``alloc_count`` checks that a count of three stays at
+       three through an allocation that finds its victim or finds no way.
    * - T4
      - medium
      - Four loads of one set at confidence 3 keep running every 110 cycles

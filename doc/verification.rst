@@ -423,6 +423,46 @@ raises its entry by one step, and once the entry is at confidence 3 it makes
 no request. The 1.172% of lookups that are blocked (48 of 4,096, both pipes'
 loads in 24 write cycles) are the only predictions that pipe 1 loses.
 
+Directed runs
+-------------
+
+The sign-off testbench has its twelve runs, and its generator and vector files
+are fixed. Further runs are written with the generator's environment by
+``tests/directed/gen_directed.py``, which writes their vectors from the model
+into ``build/directed/tb/vectors``. The same testbench plays them from
+``build/directed``, since it reads ``tb/vectors`` in its working folder.
+``make test`` runs them after the sign-off checks. The sign-off bench, coverage
+and mutant checks do not run them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - What it does
+   * - ``alloc_count``
+     - 2,743
+     - Three parts, each of which first sets four ways of one set to
+       confidence 3 and then drops a new load of that set until the
+       allocation count is three. Then one allocation elsewhere finds a
+       victim, or finds no way at all, and the new load must take a way at
+       its next attempt and run 12 times. In the first part the allocation
+       evicts a way below ``THRESHOLD.protect`` from a full set whose four
+       ways are at confidence 0. In the second, with ``THRESHOLD`` at 0x1
+       (protect 0), it takes an empty way. In the third, five new loads of an
+       empty set issue in five cycles, so the fifth request finds all four
+       ways written since its lookup and is dropped.
+
+Each part ends with the new load kept 10 of 12 times and ``ALLOC_DROPPED`` +0,
+and the generator stops if the count is not three before the new load's last
+attempt or if that attempt is dropped. In copies of the RTL, ``overridden`` in
+``stlf_train`` was changed four ways: without its term for no empty way, for
+no way below the threshold or for a victim found, and with the planted fault
+below. Each copy failed ``alloc_count`` and passed all twelve sign-off runs.
+The fourth term, the count at three, is implied by the others, since without
+the override an allocation with no empty way and no way below the threshold
+finds no victim.
+
 Planted faults
 --------------
 
@@ -478,6 +518,10 @@ project and expects the run named below to fail.
    * - ``t3_no_allocation_count.patch``
      - T3. Protection never gives way to the allocation count
      - ``dead_set``
+   * - ``t3_override_ends_on_any_victim.patch``
+     - T3. The allocation count returns to zero at an allocation that finds
+       its victim below ``THRESHOLD.protect`` once the count is three
+     - ``make directed``, run ``alloc_count``
 
 Running
 -------
@@ -486,4 +530,5 @@ Running
 5 s. ``make sim`` builds the testbench in ``build/bench`` with Verilator and
 runs every run, or only ``TEST=NAME``, with ``+period_ns=1.176``. Each run's
 log is ``build/bench/NAME.log``. The sign-off configuration runs the same
-twelve runs.
+twelve runs. ``make directed`` regenerates the directed runs' vectors and plays
+them, with logs in ``build/directed``.

@@ -394,6 +394,17 @@ otherwise. A dash means that the stage was not reached.
      - -
      - -
      - ``function_signoff.rst``
+   * - ``alloc_count``
+     - ``3885b84``
+     - ``make test`` with the directed run, and the sign-off fault check: 14 of 14 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``alloc_count.rst``
    * - ``hold_census``
      - ``3558e83``, ``make hold-cells`` on release 1.1's final database of ``pass_7``
      - hold cells by endpoint class

@@ -38,8 +38,12 @@ up to date; they gave `pass_14`'s layout again. The layout was first built at
 `7ef1ce3` (run `pass_14`, 1 hour 44 minutes to GDS), whose views and
 recorded figures are committed (`42d8787`). `signoff run --release` on that
 build then passed at both grades (`pass_15_release`, 31 passed each, record
-22 of 22). The commits after
-`f70c025` change documents and records only. `tb/pending` is empty.
+22 of 22). Of the commits after `f70c025`, `3885b84` adds the directed
+run `alloc_count` (`make directed`, which `make test` runs after the
+sign-off checks) and the planted fault `t3_override_ends_on_any_victim`;
+`make test` passed and `signoff run --only faults` caught 14 of 14 on it
+(`runs/alloc_count.rst`). The others change documents and records only. No
+RTL, flow input or layout changed. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
@@ -169,7 +173,7 @@ both grades share, equal to the recording runs of `pass_14`) beside release
 | Detailed route on 12 threads | - | 116 min (`pass_13`) | 70 min (`pass_14`) | the same |
 | Wire length | - | 499,232 um | 488,883 um | the same |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
-| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 | the same |
+| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 (14 of 14 at `3885b84`, `alloc_count`) | the same |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
 `pass_14` took 1 hour 44 minutes from the empty folder to the GDS, its
@@ -203,6 +207,10 @@ Known weaknesses (none of them fails a check):
   stuck at 1 in slot 24's write decode) is a gap of the testbench (finding
   F2 in *Design review*). No test for it was added in release 1.4, whose
   testbench changes are the training runs and the merged runs.
+- The directed run `alloc_count`, which checks that a count of three stays
+  at three through an allocation that finds its victim, runs outside the
+  sign-off bench, coverage and mutant checks, whose twelve runs are those of
+  the fixed testbench. `make test` and the sign-off fault check run it.
 - OpenROAD's `repair_timing` stopped with signal 11 in the global router's
   callback when its threshold-voltage move ran on a routed database
   (`pass_9`), so the routed repair makes its own moves.
@@ -262,7 +270,8 @@ Python 3. `make model` also needs rumur from Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, then `make directed` |
+| `make directed` | The directed runs: vectors from the model by `tests/directed/gen_directed.py`, played by the testbench in `build/directed` |
 | `make sim`, `make vectors` | The testbench runs in Verilator; regenerate the vectors from the model (the 1 GHz workload's with `scripts/grade_vectors.py`) |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow, each stage saved under `build/flow` |
