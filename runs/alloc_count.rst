@@ -10,18 +10,18 @@ times and then makes one allocation that evicts a way below the threshold,
 takes an empty way at protect 0, or finds every way of its set written since
 its lookup (*Verification*, section Directed runs).
 
-``make test`` at ``3885b84``, the last lines:
+``make test`` at ``7f42b73``, the last lines:
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed, 2 s
-   PASS  design       14 of 14 items passed, 6 s
-   PASS  bench        16 of 16 items passed, 25 s
-   PASS  coverage     3 of 3 items passed, 32 s
-   PASS  mutants      2 of 2 items passed, 173 s
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
    alloc_count    2743 core cycles   323 ring cycles
-       protect 3, count at three after 3 attempts, an allocation below the threshold in a full set, then the new load 12 times: 10 of 12 kept, ALLOC_DROPPED +0
-       protect 0, count at three after 3 attempts, an allocation into an empty way, then the new load 12 times: 10 of 12 kept, ALLOC_DROPPED +0
+       count at three after 3 attempts, an allocation below the threshold in a full set, then the new load 12 times: 10 of 12 kept, ALLOC_DROPPED +0
+       count at three after 3 attempts, protect 0, an allocation into an empty way, then the new load 12 times: 10 of 12 kept, ALLOC_DROPPED +0
        count at three after 3 attempts, a request with every way of its set written since its lookup, then the new load 12 times: 10 of 12 kept, ALLOC_DROPPED +0
    alloc_count  BENCH PASS
 
@@ -29,7 +29,7 @@ its lookup (*Verification*, section Directed runs).
 
 .. code-block:: text
 
-   PASS  faults       14 of 14 items passed, 154 s
+   PASS  faults       14 of 14 items passed, 124 s
    t3_override_ends_on_any_victim: the command exited with 2 and printed 'alloc_count  BENCH FAIL'
 
 Copies of the RTL with ``overridden`` changed, each run with ``make directed``

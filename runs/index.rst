@@ -395,7 +395,7 @@ otherwise. A dash means that the stage was not reached.
      - -
      - ``function_signoff.rst``
    * - ``alloc_count``
-     - ``3885b84``
+     - ``7f42b73``
      - ``make test`` with the directed run, and the sign-off fault check: 14 of 14 caught
      - -
      - -

@@ -38,11 +38,11 @@ up to date; they gave `pass_14`'s layout again. The layout was first built at
 `7ef1ce3` (run `pass_14`, 1 hour 44 minutes to GDS), whose views and
 recorded figures are committed (`42d8787`). `signoff run --release` on that
 build then passed at both grades (`pass_15_release`, 31 passed each, record
-22 of 22). Of the commits after `f70c025`, `3885b84` adds the directed
-run `alloc_count` (`make directed`, which `make test` runs after the
-sign-off checks) and the planted fault `t3_override_ends_on_any_victim`;
-`make test` passed and `signoff run --only faults` caught 14 of 14 on it
-(`runs/alloc_count.rst`). The others change documents and records only. No
+22 of 22). Of the commits after `f70c025`, `3885b84` and `7f42b73` add
+the directed run `alloc_count` (`make directed`, which `make test` runs
+after the sign-off checks) and the planted fault
+`t3_override_ends_on_any_victim`; at `7f42b73`, `make test` passed and
+`signoff run --only faults` caught 14 of 14 (`runs/alloc_count.rst`). The others change documents and records only. No
 RTL, flow input or layout changed. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
@@ -173,7 +173,7 @@ both grades share, equal to the recording runs of `pass_14`) beside release
 | Detailed route on 12 threads | - | 116 min (`pass_13`) | 70 min (`pass_14`) | the same |
 | Wire length | - | 499,232 um | 488,883 um | the same |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
-| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 (14 of 14 at `3885b84`, `alloc_count`) | the same |
+| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 (14 of 14 at `7f42b73`, `alloc_count`) | the same |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
 `pass_14` took 1 hour 44 minutes from the empty folder to the GDS, its
