@@ -529,7 +529,9 @@ forwarded at every occurrence whose lookup follows the second training write of
 its entry and is not blocked. The bench runs ``learn_hot``, ``hot_replay`` and
 ``dead_set`` check this for loads that recur every 1 to 12 cycles, for a load
 beside one that replays in every cycle on either pipe, and for new loads in
-sets whose ways are all at confidence 3.
+sets whose ways are all at confidence 3. The directed run ``alloc_count``
+checks the bound of four allocations when an allocation of another set finds
+its victim, or finds no way, while the count is at three.
 
 **Initialization sweep.** After a core reset, in the first 256 cycles (cycle 0
 is the first after the core reset, see Resets) every way of set i is written with an
