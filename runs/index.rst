@@ -570,3 +570,25 @@ otherwise. A dash means that the stage was not reached.
      - 0
      - 7,109.1
      - ``pass_15.rst``
+   * - ``pass_16``
+     - ``7f42b73``, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off of both grades: SIGNOFF PASS at both, 30 passed each (lock not applicable in the clone); own checks passed; 2 hours 51 minutes
+     - 56,700 placed
+     - +40.4 at 1 GHz, +112.5 at 850 MHz (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0 after 8 iterations
+     - 7,109.1
+     - ``pass_16.rst``
+   * - ``pass_16_release``
+     - ``7f42b73``, ``signoff run --release`` of each grade on the build of ``pass_16``
+     - sign-off with the release bars: SIGNOFF PASS at both grades, 31 passed each, lock passed, record 22 of 22
+     - 56,700 placed
+     - +40.4 at 1 GHz, +112.5 at 850 MHz (extracted)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0
+     - 7,109.1
+     - ``pass_16.rst``

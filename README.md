@@ -25,25 +25,24 @@ design's average density.*
 
 ## Status
 
-**Release 1.4 is signed off at 850 MHz and at 1 GHz at commit `f70c025`
-(run `pass_15`).** `make signoff` on a fresh clone of `f70c025` gave
-`SIGNOFF PASS milarite_stlf: 31 passed` and `SIGNOFF PASS
-milarite_stlf_1ghz: 31 passed`, and the project's own checks passed (scan
-shift through all 17 chains, scan-enable report, four-state run, shape
-check, SLVT share of the synthesized and of the final netlist, floorplan
-check, hold cells); it exited 0 after 43 minutes. Its flow stages had been
-built from an empty build folder by `make finish` in a clone of `6b0989f` at
-the same path, whose flow inputs are the same, so `make signoff` found them
-up to date; they gave `pass_14`'s layout again. The layout was first built at
-`7ef1ce3` (run `pass_14`, 1 hour 44 minutes to GDS), whose views and
-recorded figures are committed (`42d8787`). `signoff run --release` on that
-build then passed at both grades (`pass_15_release`, 31 passed each, record
-22 of 22). Of the commits after `f70c025`, `3885b84` and `7f42b73` add
-the directed run `alloc_count` (`make directed`, which `make test` runs
-after the sign-off checks) and the planted fault
-`t3_override_ends_on_any_victim`; at `7f42b73`, `make test` passed and
-`signoff run --only faults` caught 14 of 14 (`runs/alloc_count.rst`). The others change documents and records only. No
-RTL, flow input or layout changed. `tb/pending` is empty.
+**Release 1.4 is signed off at 850 MHz and at 1 GHz at commit `7f42b73`
+(run `pass_16`).** `make signoff` on a fresh clone of `7f42b73` with an
+empty build folder gave `SIGNOFF PASS milarite_stlf: 30 passed` and
+`SIGNOFF PASS milarite_stlf_1ghz: 30 passed`, with the lock check not
+applicable in that clone, and the project's own checks passed (scan shift
+through all 17 chains, scan-enable report, four-state run, shape check,
+SLVT share of the synthesized and of the final netlist, floorplan check,
+hold cells); it took 2 hours 51 minutes. `signoff run --release` on that
+build, with the locked files beside the clone, then passed at both grades
+(`pass_16_release`, 31 passed each, lock passed, record 22 of 22). The
+layout repeats `pass_14`'s in every figure and routing marker count.
+
+`7f42b73` is release 1.4 as first signed off at `f70c025` (runs `pass_14`
+and `pass_15`), with the directed run `alloc_count` (`make directed`,
+which `make test` runs after the sign-off checks) and the planted fault
+`t3_override_ends_on_any_victim` added (`runs/alloc_count.rst`). Its RTL,
+flow inputs, views and recorded figures are those of `f70c025`. The later
+commits change documents and records only. `tb/pending` is empty.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
@@ -52,6 +51,7 @@ RTL, flow input or layout changed. `tb/pending` is empty.
 | 1.2 | `9a3c793` | ECO 1 in the RTL; counter events and slot-gate enables registered; scan chains by clock leaf; clock leaves sized down; hold, area, leakage and power recovery | `make signoff` from an empty build folder (run `pass_10`): SIGNOFF PASS, 31 passed, the project's own checks passed, 1 hour 42 minutes; `signoff run --release` passed (`pass_10_release`). Views and `runs/signoff.csv` come from `pass_9`, whose figures `pass_10` repeated exactly |
 | 1.3 | `0d9c391` | The same RTL and layout rules implemented at 1 GHz and signed off at 850 MHz and 1 GHz; per-grade constraints from one SDC; hold cells on setup paths sped up by the routed repair; slew margin after global route; 1 GHz power workload | `make signoff` from an empty build folder (run `pass_13`): SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 4 hours 27 minutes; `signoff run --release` passed at both (`pass_13_release`). Views and `runs/signoff.csv` come from `pass_12` (at `7b03475`), whose figures `pass_13` repeated exactly |
 | 1.4 | `f70c025` | Training rules mended (rule 1 raises on its own pattern, one request per set and tag, no request for a right hit at confidence 3, the allocation count); three training runs and planted faults; implemented anew at 1 GHz with release 1.3's flow | `make signoff` on a fresh clone (run `pass_15`) on flow stages built from an empty build folder: SIGNOFF PASS at both grades, 31 passed each, the project's own checks passed, 43 minutes; `signoff run --release` passed at both (`pass_15_release`). Views and `runs/signoff.csv` come from `pass_14` (at `7ef1ce3`), whose layout `pass_15` repeated exactly |
+| 1.4 | `7f42b73` | Release 1.4 with the directed run `alloc_count` and its planted fault | `make signoff` on a fresh clone with an empty build folder (run `pass_16`): SIGNOFF PASS at both grades, 30 passed each (lock not applicable in the clone), the project's own checks passed, 2 hours 51 minutes; `signoff run --release` passed at both (`pass_16_release`, 31 passed each) |
 
 Every release rebuilds from its commit with `make signoff` on a
 fresh clone whose `build` is an empty folder (release 1.4 in two steps, see
@@ -150,8 +150,8 @@ What release 1.2 changed:
   estimates once, and the routed repair's duplicate loops were merged.
 
 Figures of release 1.4 (the sign-off runs of `pass_15` on the layout that
-both grades share, equal to the recording runs of `pass_14`) beside release
-1.3's (`pass_13`):
+both grades share, equal to the recording runs of `pass_14` and to the
+sign-off runs of `pass_16`) beside release 1.3's (`pass_13`):
 
 | Target | Limit | Release 1.3 (`pass_13`), 850 MHz and 1 GHz | Release 1.4 at 850 MHz | Release 1.4 at 1 GHz |
 |---|---|---|---|---|
@@ -173,14 +173,16 @@ both grades share, equal to the recording runs of `pass_14`) beside release
 | Detailed route on 12 threads | - | 116 min (`pass_13`) | 70 min (`pass_14`) | the same |
 | Wire length | - | 499,232 um | 488,883 um | the same |
 | Outline | 2:1 at 54% utilization at freeze | 218.16 x 109.08 um | 218.16 x 109.08 um | the same |
-| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 (14 of 14 at `7f42b73`, `alloc_count`) | the same |
+| Line and branch coverage, mutants, planted faults | 90%, 26 of 30 and 14 of 20, each caught | 100%, 100%, 29 of 30 and 20 of 20, 10 of 10 | 100%, 100%, 29 of 30 and 20 of 20, 13 of 13 (14 of 14 at `7f42b73`, `pass_16`) | the same |
 | Scan shift, 17 chains | every chain | 0 mismatches | 0 mismatches | the same |
 
 `pass_14` took 1 hour 44 minutes from the empty folder to the GDS, its
 detailed route 70 minutes alone on 12 threads. `pass_15` built the same
 layout again from an empty folder in a second checkout (`make finish` on a clone of `6b0989f`, whose flow inputs are those of `f70c025`), and
-its stages gave the same markers after each routing iteration. The
-first-iteration markers of release 1.4 were not placed by region.
+its stages gave the same markers after each routing iteration, as did
+`pass_16` from an empty folder at `7f42b73` (detailed route 86 minutes on 12
+threads). The first-iteration markers of release 1.4 were not placed by
+region.
 
 CI on a clean clone with an empty environment and HOME passed all six steps at
 `42d8787` in about 11 minutes, beside the detailed route of `pass_15`, and
