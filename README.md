@@ -211,7 +211,7 @@ Known weaknesses (none of them fails a check):
   F2 in *Design review*). No test for it was added in release 1.4, whose
   testbench changes are the training runs and the merged runs.
 - The directed run `alloc_count`, which checks that a count of three stays
-  at three through an allocation that finds its victim, runs outside the
+  at three through an allocation that finds its victim or no way, runs outside the
   sign-off bench, coverage and mutant checks, whose twelve runs are those of
   the fixed testbench. `make test` and the sign-off fault check run it.
 - OpenROAD's `repair_timing` stopped with signal 11 in the global router's
