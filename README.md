@@ -188,7 +188,8 @@ CI on a clean clone with an empty environment and HOME passed all six steps at
 `42d8787` in about 11 minutes, beside the detailed route of `pass_15`, and
 again at `652afc1` in 10.5 minutes. The commits between them change documents
 and records only. At `7e7cede`, with the directed run in `make test`, it
-passed all six steps in 15.5 minutes.
+passed all six steps in 15.5 minutes, and again at `6113354` in 15.2
+minutes.
 
 Known weaknesses (none of them fails a check):
 
