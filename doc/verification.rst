@@ -455,10 +455,10 @@ and mutant checks do not run them.
 
 Each part ends with the new load kept 10 of 12 times and ``ALLOC_DROPPED`` +0,
 and the generator stops if the count is not three before and after the
-allocation, or if any of the new load's twelve attempts is dropped. In copies of the RTL, ``overridden`` in
-``stlf_train`` was changed four ways: without its term for no empty way, for
-no way below the threshold or for a victim found, and with the planted fault
-below. Each copy failed ``alloc_count`` and passed all twelve sign-off runs.
+allocation, or if any of the new load's twelve attempts is dropped. In copies
+of the RTL, ``overridden`` in ``stlf_train`` was changed four ways: without
+its term for no empty way, for no way below the threshold or for a victim
+found, and with the planted fault below. Each copy failed ``alloc_count`` and passed all twelve sign-off runs.
 The fourth term, the count at three, is implied by the others, since without
 the override an allocation with no empty way and no way below the threshold
 finds no victim.

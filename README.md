@@ -212,9 +212,9 @@ Known weaknesses (none of them fails a check):
   F2 in *Design review*). No test for it was added in release 1.4, whose
   testbench changes are the training runs and the merged runs.
 - The directed run `alloc_count`, which checks that a count of three stays
-  at three through an allocation that finds its victim or no way, runs outside the
-  sign-off bench, coverage and mutant checks, whose twelve runs are those of
-  the fixed testbench. `make test` and the sign-off fault check run it.
+  at three through an allocation that finds its victim or no way, runs
+  outside the sign-off bench, coverage and mutant checks, whose twelve runs
+  are those of the fixed testbench. `make test` and the sign-off fault check run it.
 - OpenROAD's `repair_timing` stopped with signal 11 in the global router's
   callback when its threshold-voltage move ran on a routed database
   (`pass_9`), so the routed repair makes its own moves.
